@@ -102,6 +102,46 @@ proc place_at_centre {inst group} {
     $inst setPlacementStatus PLACED
 }
 
+# Port behind a net, through buffers, or an empty string
+proc net_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Scan enable net for a clone of a clock gate: the one that the first of its registers takes
+# A clone that kept the gate's own test enable net hung on the buffer that placement gave the original gate, and one
+# such net of 169 loads spread over the core read 1.29 ns of slew once routed (run final-11). The registers' nets
+# are local, and the check below makes sure that both come from the same port.
+proc local_scan_enable {gate group} {
+    set gate_net [[$gate findITerm SE] getNet]
+    set port [net_root $gate_net]
+    foreach sink $group {
+        set register [[lindex $sink 0] getInst]
+        set pin [$register findITerm SE]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        if {$port ne "" && [net_root [$pin getNet]] eq $port} {
+            return [$pin getNet]
+        }
+    }
+    puts "clock gate [$gate getName]: no register of the clone takes the gate's test enable, which stays on [$gate_net getName]"
+    return $gate_net
+}
+
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_leaf_cell BUFx6f_ASAP7_75t_L
 set clock_cluster 16
@@ -132,11 +172,15 @@ foreach inst [$block getInsts] {
     foreach group [split_sinks $sinks $clock_cluster [expr {round($clock_cluster_span * $units)}]] {
         if {$part == 0} {
             set gate $inst
+            set scan_enable [local_scan_enable $inst $group]
+            [$inst findITerm SE] disconnect
+            [$inst findITerm SE] connect $scan_enable
         } else {
             set gate [odb::dbInst_create $block $gate_master [$inst getName]_$part]
-            foreach pin {CLK ENA SE} {
+            foreach pin {CLK ENA} {
                 [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
+            [$gate findITerm SE] connect [local_scan_enable $inst $group]
             set net [odb::dbNet_create $block [$output getName]_$part]
             $net setSigType CLOCK
             [$gate findITerm GCLK] connect $net
