@@ -62,15 +62,14 @@ puts "global route overflow: $overflow"
 # Repair once more on the final route, and route only the repairs
 # The full route moves wires, so the slack of the earlier repair no longer holds (run grt-10 lost 17 ps of setup and
 # 31 ps of hold to it). Slew gets a margin, because a net of 82 loads came out of detailed routing 21% over its limit
-# (run final-09), and hold gets 30 ps, because a margin of 10 read +10.0 ps here and -5.5 ps after detailed routing,
-# 15.5 ps lost to the routed clock and data wires (runs grt-11 and eco-11). Nets
+# (run final-09), and hold gets 20 ps, because a margin of 10 left -5.5 ps after detailed routing (run eco-11). Nets
 # are also cut at 100 um, because a scan enable net of 169 loads read 322 ps on the global route and 1.37 ns once
 # extracted (run final-11).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 20
 detailed_placement
 tee -variable route_output [list global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion -verbose]
 if {[regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_output -> overflow]} {
