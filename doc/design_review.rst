@@ -71,7 +71,7 @@ the plan was fixed for each. The bench tests named below are described in
      - high
      - One tree from the ``clk`` pin over leaf cells only: every clock gate split by location into ICGx4 clones of at most 16 registers, a BUFx6f for each group of ungated registers, and each SRAM pair on a BUFx12f at its pins, fed from the nearest net that feeds leaf cells. The first fix, 85 ICGx1 gates in front of whole registers balanced by the tree builder, gave 525.7 ps and 145.9 ps at SS (run grt-08).
      - skew and insertion script (``make clock-report``) at every corner, SRAM pins included, on the final database and its SPEF
-     - met on the routed block (run final-10): insertion 311.1 / 245.8 / 210.4 ps and skew 70.0 / 63.0 / 59.7 ps at SS / TT / FF, SRAM pins within 18.3 ps of the register mean
+     - met on the signed-off block (run final-14): insertion 312.0 / 246.3 / 211.2 ps and skew 70.4 / 63.0 / 60.1 ps at SS / TT / FF, SRAM pins within 19.0 ps of the register mean; the sign-off clocks check passes
    * - R10
      - A row of four banks needs 165.8 um plus the west band. At 7 banks the outline is about 5 um too narrow for it, and 9 banks would need a row of five.
      - medium
@@ -111,7 +111,7 @@ Five further cases were found later in the plan, and it was fixed for each.
      - high
      - Budgets count from the mean clock arrival at the port registers at each corner, and the insertion delay is a condition of integration.
      - sign-off clocks check
-     - fixed in the specification and the SDC (budgets from ``at_mean_arrival``); the sign-off clocks check passes on the routed block at every corner (run final-10)
+     - fixed in the specification and the SDC (budgets from ``at_mean_arrival``); the sign-off clocks, constrained and slack checks pass on the routed block at every corner (runs final-10 and final-14)
    * - C4
      - A store that answers after 400 to 500 cycles returns a read from before a reset while a new read of the same index is the oldest outstanding, and the stale key is taken.
      - medium

@@ -77,7 +77,7 @@ parser, the context fetch, the command source and the context store are
 balanced to that arrival, so that they see each clock edge when this
 block's registers do. Balancing the neighbours to this tap with the tree's
 insertion delay at each corner is a condition of integration. On the routed
-block (run final-10, extracted), the registers see the clock from the pin
+block (run final-14, extracted), the registers see the clock from the pin
 after these delays:
 
 .. list-table::
@@ -88,17 +88,17 @@ after these delays:
      - SRAM clock pins (ps)
      - Skew (ps)
    * - SS
-     - 241.1 to 311.1
-     - 284.8 to 296.0
-     - 70.0
+     - 241.6 to 312.0
+     - 282.6 to 295.5
+     - 70.4
    * - TT
-     - 182.8 to 245.8
-     - 218.9 to 230.9
+     - 183.3 to 246.3
+     - 216.7 to 230.4
      - 63.0
    * - FF
-     - 150.7 to 210.4
-     - 182.5 to 195.0
-     - 59.7
+     - 151.1 to 211.2
+     - 180.2 to 194.5
+     - 60.1
 
 The timing views of the hand-off (``make views``) are written from the same
 database and SPEF.

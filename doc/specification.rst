@@ -217,7 +217,7 @@ The split gates replace the first plan, in which the builder balanced the
 free branches. It then grew a subtree of up to three levels behind each
 gate and delayed the free registers by five buffers to match, for 525 ps
 of insertion and 146 ps of skew at SS (run grt-08). With the split gates
-the routed block has 311 ps and 70 ps (run final-10).
+the routed block has 312 ps and 70 ps (run final-14).
 
 One fakeram clock pin loads 25 fF, as much as 56 flops, and would arrive
 late on a leaf net. The SRAM clock pins are therefore taken off the net

@@ -142,3 +142,128 @@ That net of 169 loads behind a BUFx24 read 322 ps on the global route, so
 the estimate misses it by a factor of four, and the last repair of global
 routing now also cuts nets at 100 um. The whole sign-off run of this pass
 has not been made yet.
+
+Pass route-12
+-------------
+
+Route-11 left two kinds of miss, and this pass traced each to its cause
+before changing the flow.
+
+*Slew on the test enables of the split clock gates.* On final-11 the worst
+net was ``net21665``: a BUFx24 that the resizer had inserted, driving 168
+loads over 85 x 80 um, 410 um of wire (113 um on M2, 217 um on M3), 25
+kohm of resistance in the SPEF and 1.29 ns of slew at the far pins. Its
+loads were the test enables of 115 clock gate clones plus 53 registers.
+On the stitched database (stitch-09) every test enable net was local, 37
+to 51 pins behind one BUFx24, but the clones of a split gate copied the
+original gate's ``SE`` net, so after the tree one such net reached 78
+gates across the core. Each clone now takes the scan enable net of one of
+its own registers, checked to come from the same port through buffers
+(commit 14e82b3). Both nets carry ``scan_en``.
+
+*Hold at FF after routing.* The two misses of eco-11 were SRAM write data
+pins, not scan paths::
+
+    bank[1].u_bank.u_ram_0.u_macro/wd_in[54] (fakeram_256x64)  267.5  262.0   -5.5 (VIOLATED)
+    bank[1].u_bank.u_ram_1.u_macro/wd_in[54] (fakeram_256x64)  267.6  262.7   -4.9 (VIOLATED)
+
+The same path at global routing (grt-11) had +12.5 ps. Skew between the
+launching register and the SRAM clock pin hardly moved (50.6 ps estimated,
+51.5 ps extracted), but the data path from the clock pin shrank from
+110.0 ps to 94.6 ps: the global-route estimate gives the wires more load
+than the extraction (15.4 against 10.2 fF on one clock buffer's net), so
+hold read about 15% of the data path's delay better than it is. The last
+repair at global routing therefore used 20 ps of hold margin in place of
+10 (commit 656835b, first run here).
+
+A hold repair on the routed database was also tried (eco-hold-11, not
+kept): on eco-11, 20 hold buffers for 27 endpoints, legalized with every
+other cell locked, then ``global_route -end_incremental`` and
+``detailed_route``. Pin access took 6 minutes, and the router's first
+iteration then stood at 975,645 violations at 30%, a reroute of the whole
+block, and was stopped. The ECO stage stays with threshold voltage swaps.
+
+Runs, all on the tree and placement of this pass (flow commit 14e82b3 to
+detailed routing):
+
+* cts-12: 85 clock gates split into 927 ICGx4, each clone's test enable
+  taken from its registers; 5,160 hold buffers; setup -2.1 ps, hold
+  -0.2 ps on placement parasitics.
+* grt-12: no overflow before or after the last repair; at its 20 ps
+  margin the repair found 4,002 endpoints and added 3,715 buffers, which
+  took most of the stage's 47 minutes::
+
+      setup at SS: WNS -7.1 ps, TNS -9.6 ps
+      hold at FF: WNS 19.1 ps, TNS 0.0 ps
+      Design area 21989 um^2 61% utilization.
+
+  No pin was over a slew, capacitance or fanout limit on the estimate.
+* grt-13: the same with a 30 ps margin (commit 24daa56). The repair found
+  14,160 endpoints under its margin, inserted 6,269 buffers and gave up
+  (``RSZ-0064 Unable to repair all hold checks within margin``); the
+  stage took 161 minutes and ended with setup -6.9 ps, hold -0.7 ps at FF
+  and 63% utilization. It was not routed, and the margin went back to
+  20 ps.
+* drt-12: zero violations after six iterations (23,112, 3,446, 2,551,
+  146, 1, 0) in 64 minutes on eight threads.
+* eco-12: on the extracted wires, setup -12.7 ps (TNS -18.9 ps) and hold
+  +0.9 ps at FF; 20 threshold voltage swaps gave setup +7.8 ps.
+
+The whole sign-off run on final-12 passed hold and setup in both modes at
+every corner (setup +7.8 ps at SS, hold +20.7 / +13.9 / +0.9 ps at SS /
+TT / FF, equal to the flow's own extraction to 0.1 ps) and left only
+slew::
+
+    fail slew/func/SS: 28 pins over; worst _48862_/A1 0.3367 ns (at most 0.32)
+    fail slew/func/FF: 17 pins over; worst _48862_/A1 0.3263 ns (at most 0.32)
+    fail pending/hold/*: nothing fails under the pending row feijoa_cle:slack:hold/*: remove the row
+
+The 28 pins lie on two nets: ``net20514``, a BUFx6f driving 78 loads
+near the south edge (171 ps at the driver, 337 ps at the far pins), and a
+scan flop's output (0.4 ps over). The clock gates' test enables are
+clean. Global routing had read both nets within its 25% slew margin.
+
+Pass route-14
+-------------
+
+The ECO stage now also repairs slew by threshold voltage on the routed
+wires (commit 14d17db): each over-limit net's driver goes one threshold
+voltage faster at a time until the net has 10 ps of slew slack, and a
+swap stays only if it lowers the slew and leaves hold at FF met. Run
+eco-14 on drt-12::
+
+    slew: place20515 BUFx6f_ASAP7_75t_R -> BUFx6f_ASAP7_75t_L, net net20514 slew slack -16.7 -> -1.5 ps, hold at FF 0.9 -> 0.9 ps
+    slew: place20515 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL, net net20514 slew slack -1.5 -> 1.5 ps, hold at FF 0.9 -> 0.9 ps
+    slew: u_lane_rx.u_delay.data_chain\[152\]$_DFF_P_ SDFHx1_ASAP7_75t_R -> SDFHx1_ASAP7_75t_L, net _13237_ slew slack -0.4 -> 58.1 ps, hold at FF 0.9 -> 0.9 ps
+    slew: 3 threshold voltage swaps; left over the limit: 0 pins
+    with the swaps, setup at SS: WNS 8.0 ps, TNS 0.0 ps
+    with the swaps, hold at FF: WNS 0.9 ps, TNS 0.0 ps
+
+Fill, GDS and views followed (final-14). The whole sign-off run on it,
+with ``--record``, passed::
+
+    PASS  electrical   13 of 13 items passed, 563 s
+    PASS  slack        36 of 36 items passed, 583 s
+    PASS  clocks       16 of 16 items passed, 3191 s
+    SIGNOFF PASS feijoa_cle: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +8.0 ps at SS (+174.6 ps at TT, +241.1 ps at FF) in ``func``, and
++594.1 ps at SS in ``shift``; hold +20.7 / +13.9 / +0.9 ps at SS / TT /
+FF in both modes, the worst on an SRAM write data pin of bank 1
+(``runs/final-14``). Power 90.965 mW on the workload, IR drop 1.23% on
+VDD and 1.15% on VSS, DRC clean on the 80 windows drawn (48,226 markers
+in the 18 rules that stock blocks break, set aside by ``signoff``), LVS
+clean by connectivity. The run was made in a work tree outside the
+project folder, where the specification's limits are not beside it, so
+its lock check reads N/A; ``signoff run --only lock`` in the project
+checkout passes (2 of 2). The own checks all pass on final-14: clock
+report (312.0 ps and 70.4 ps at SS, 246.3 and 63.0 at TT, 211.2 and 60.1
+at FF), outline and utilization (53.9% at the start, 60.9% now, SLVT on
+87 of 65,604 cells), scan shift (51 of 51) and four-state reset
+simulation (33 of 33).
+
+Hold at FF has 0.9 ps to spare, and the slew of ``net20514`` 1.5 ps at
+FF (308.5 ps at SS, 318.5 ps at FF against 320 ps): both are met, but
+with little margin, and a change ahead of detailed routing can take them
+away. The ECO repairs slew on the routed wires each time, but it cannot
+repair hold, which is set at global routing with a 20 ps margin.

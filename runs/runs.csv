@@ -46,3 +46,13 @@ eco-11,5c75c41,default,8,eco (2 threshold voltage swaps),,,,,61,4.7,0.0,-5.5,,0,
 final-11,5c75c41,default,8,final (GDS and views; no signoff run yet),,,,,61,4.7,0.0,-5.5,,0,route_first_pass.rst
 final-10,5c75c41,default,8,final (GDS and views),,,,10294,60.1,5.4,0.0,-19.4,,0,route_first_pass.rst
 signoff-10,5c75c41,default,8,whole signoff (FAIL: slack; electrical),51478,,,10294,60.1,5.4,0.0,-19.4,,0,route_first_pass.rst
+eco-hold-11,5c75c41,default,8,eco (20 hold buffers on eco-11 and incremental detailed route; stopped at 30% of the first iteration with 975645 violations),,,,,,,,,,,route_first_pass.rst
+cts-12,5c75c41,default,8,cts (split clock gates take local test enables; 5160 hold buffers),,,,,,-2.1,-2.1,-0.2,,,route_first_pass.rst
+grt-12,5c75c41,default,8,grt (last repair with 20 ps hold margin; 3715 hold buffers; 47 min),,,,,61,-7.1,-9.6,19.1,0,,route_first_pass.rst
+grt-13,5c75c41,default,8,grt (last repair with 30 ps hold margin; 6269 hold buffers; 161 min; not routed),,,,,63,-6.9,-12.1,-0.7,0,,route_first_pass.rst
+drt-12,5c75c41,default,8,drt (6 iterations; 64 min on 8 threads),,,,,,,,,,0,route_first_pass.rst
+eco-12,5c75c41,default,8,eco (20 threshold voltage swaps),,,,,,7.8,0.0,0.9,,0,route_first_pass.rst
+signoff-12,5c75c41,default,8,whole signoff on final-12 (FAIL: slack pending row left; open: electrical 28 slew pins),51478,,,10599,60.9,7.8,0.0,0.9,,0,route_first_pass.rst
+eco-14,5c75c41,default,8,eco on drt-12 (20 setup and 2 slew threshold voltage swaps),,,,,,8.0,0.0,0.9,,0,route_first_pass.rst
+final-14,5c75c41,default,8,final (GDS and views),,,65604,10599,60.9,8.0,0.0,0.9,,0,route_first_pass.rst
+signoff-14,5c75c41,default,8,whole signoff on final-14 (SIGNOFF PASS),51478,,65604,10599,60.9,8.0,0.0,0.9,,0,route_first_pass.rst
