@@ -43,7 +43,7 @@ on the south edge. Each is a small shape at the die edge, 0.084 um deep
 on M4 and M5 and 0.069 um deep on M6 and M7. The table gives the span of the
 pin centres along the edge in run final-14, measured from the southwest
 corner of the die (y on the west and east edges, x on the south edge), and
-the stretch of edge that the flow reserves for each group.
+the stretch of edge reserved for each group.
 
 .. list-table::
    :header-rows: 1
@@ -122,12 +122,14 @@ the stretch of edge that the flow reserves for each group.
      - see Power
      - 
 
-The flow fixes only the reserved stretches. The pin placer puts each pin
-near the cells that it connects to, so most groups take only part of their
-stretch, and it does not keep bus order (the scan inputs, for example, run
-0, 10, 11 and so on). A later run can therefore move pins within their
-stretch. Take exact positions from the LEF abstract of
-the release that you integrate.
+In release 1.0 the pin placer put each pin near the cells that it connects
+to, so most groups take only part of their stretch, and it did not keep bus
+order (the scan inputs, for example, run 0, 10, 11 and so on). The flow now
+places every signal pin from the committed pin file ``flow/pins.csv``, which
+``scripts/pin_file.py`` generated from the release 1.0 abstract. Every later
+release therefore keeps the position, layer and size of each pin of release
+1.0, and ``make check-abstract`` fails on an abstract whose pins differ from
+that file.
 
 Each input is timed with a BUFx2_ASAP7_75t_R driver and each output with a
 10 fF load, so another driver or a larger load must be checked at the top

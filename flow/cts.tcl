@@ -367,15 +367,23 @@ foreach port {clk apb_clk} {
 }
 puts "clock nets on double spacing: $upper"
 
-# Time the built tree
-# The SDC is read again, so that port budgets count from the mean arrival at the registers.
+# Read the constraints again
+# Port budgets then count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Free the scan enable for hold repair
+# Shift counts its minimum input delay from the mean clock arrival as this mode does, so the hold of the core's scan
+# enable pins is the same in both, and repairing it here serves shift. Its setup is timed in shift only, where it has
+# 10 ns, so it is cut here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Time the built tree
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1
 
-# Reorder the scan chains by clock leaf, where asked
-# The option stays off until a whole sign-off run has passed with it.
+# Reorder the scan chains by clock leaf, unless CHAIN_ORDER=stitch keeps the order of the stitching stage
 if {[info exists ::env(CHAIN_ORDER)] && $::env(CHAIN_ORDER) eq "leaf"} {
     source flow/scan_reorder.tcl
 }

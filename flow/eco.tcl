@@ -26,6 +26,14 @@ foreach corner {ss ff} {
 read_db $build_dir/drt.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Free the scan enable for hold repair
+# Shift counts its minimum input delay from the mean clock arrival as this mode does, so the hold of the core's scan
+# enable pins is the same in both, and repairing it here serves shift. Its setup is timed in shift only, where it has
+# 10 ns, so it is cut here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells

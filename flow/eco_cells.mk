@@ -6,7 +6,7 @@ ECO_CELLS_HOLD_TARGET ?= 10
 export ECO_CELLS_INPUT ECO_CELLS_EDITS ECO_CELLS_HOLD_TARGET
 
 # Inputs of the stage, besides the routed database
-eco_cells_inputs := $(ECO_CELLS_INPUT) $(ECO_CELLS_EDITS) flow/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/shift_scan_enable.tcl \
+eco_cells_inputs := $(ECO_CELLS_INPUT) $(ECO_CELLS_EDITS) flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
 	flow/rename_cells.tcl flow/eco_cells.tcl flow/eco_cells_timing.tcl
 
 .PHONY: eco-cells

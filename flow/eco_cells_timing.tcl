@@ -40,10 +40,6 @@ puts "$pass, $mode mode: $database"
 read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-# Shift mode times the scan enable network too
-if {$mode eq "shift"} {
-    source constraints/shift_scan_enable.tcl
-}
 
 # Extract the routed wires in the functional session and time both corners
 # The shift session reads the functional session's SPEF of the same database.

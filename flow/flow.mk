@@ -16,7 +16,7 @@ export FLOW_HOME BANKS CORE_WIDTH CORE_HEIGHT FLOW_BUILD RTL_FILES
 # Inputs of each stage, besides the previous stage's result
 synth_inputs := design.json $(RTL_FILES) flow/settings.tcl flow/synth.tcl
 floorplan_steps := floorplan macros pins taps power
-floorplan_inputs := $(FLOW_BUILD)/synth.v flow/settings.tcl flow/load.tcl \
+floorplan_inputs := $(FLOW_BUILD)/synth.v flow/settings.tcl flow/load.tcl flow/pins.csv \
 	$(foreach step,$(floorplan_steps),flow/$(step).tcl)
 place_steps := global_place resize detail_place
 place_inputs := $(FLOW_BUILD)/floorplan.odb flow/settings.tcl flow/load.tcl constraints/func.sdc \

@@ -26,6 +26,14 @@ foreach corner {ss ff} {
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Free the scan enable for hold repair
+# Shift counts its minimum input delay from the mean clock arrival as this mode does, so the hold of the core's scan
+# enable pins is the same in both, and repairing it here serves shift. Its setup is timed in shift only, where it has
+# 10 ns, so it is cut here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -67,6 +75,12 @@ puts "global route overflow: $overflow"
 # extracted (run final-11).
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Split nets of more than 64 loads
+# Such nets read up to 24% more slew once extracted than on the global route at the 90th percentile, against at most
+# 15% for smaller nets, and the one net that left detailed routing over the limit had 69 loads, 222 ps on the global
+# route and 333 ps extracted (run release-19).
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 20

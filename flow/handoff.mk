@@ -40,7 +40,8 @@ handoff: mode-views
 
 # Checks of the hand-off views
 check-abstract:
-	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF) $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/feijoa_cle.v flow/settings.tcl
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LEF) $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/feijoa_cle.v flow/settings.tcl \
+		flow/pins.csv
 
 # Each check runs its sessions side by side and reports every one of them
 check-liberty: | $(FLOW_LOGS)

@@ -3,59 +3,86 @@
 source flow/load.tcl
 read_db $build_dir/2_2_macros.odb
 set block [ord::get_db_block]
-
-# Outline and the foot of the macro rows
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set width [microns [$die xMax]]
-set height [microns [$die yMax]]
-set macro_bottom $height
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_master} {
-        set macro_bottom [expr {min($macro_bottom, [microns [[$inst getBBox] yMin]])}]
-    }
-}
 
-# Ports of a group, in bus order
-proc group_ports {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
-            }
+# Read the pin file of release 1.0
+set pin_file flow/pins.csv
+set handle [open $pin_file]
+set rows {}
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match name,* $line]} {
+        continue
+    }
+    lappend rows [split $line ,]
+}
+close $handle
+puts "[llength $rows] pins in $pin_file"
+
+# Place each listed pin on its rectangle
+# The shapes are made with odb rather than place_pin, because place_pin rounds a pin size up to an even number
+# of database units and would make the 0.069 um deep M6 and M7 pins 0.070 um deep.
+set listed {}
+set misses {}
+foreach row $rows {
+    lassign $row name edge layer_name x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend misses "$name is listed but is no port of $design_top"
+        continue
+    }
+    if {[dict exists $listed $name]} {
+        lappend misses "$name is listed twice"
+        continue
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        lappend misses "$name is on $layer_name, which the technology lacks"
+        continue
+    }
+    lassign [lmap value [list $x_min $y_min $x_max $y_max] {dbu $value}] x0 y0 x1 y1
+    set touches {}
+    foreach {side touching} [list west [expr {$x0 <= [$die xMin]}] east [expr {$x1 >= [$die xMax]}] \
+            south [expr {$y0 <= [$die yMin]}] north [expr {$y1 >= [$die yMax]}]] {
+        if {$touching} {
+            lappend touches $side
         }
     }
-    return [lsort -dictionary $names]
-}
-
-# Constrain each group to its stretch of edge
-proc edge_group {patterns edge from to} {
-    set names [group_ports $patterns]
-    if {![llength $names]} {
-        error "no ports match $patterns"
+    if {$touches ne [list $edge]} {
+        lappend misses "$name is listed on the $edge edge but its rectangle touches {$touches}"
+        continue
     }
-    set region [format "%s:%.2f-%.2f" $edge $from $to]
-    set_io_pin_constraint -pin_names $names -region $region
-    puts "[llength $names] pins of {$patterns} on $region"
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+
+    # Mark the pin fixed, so that a pin placer run later in the flow leaves it where it is
+    $bpin setPlacementStatus FIRM
+    dict set listed $name $edge
 }
 
-# Clock and reset at the southwest corner, lookups above them on the west edge
-edge_group {clk rst_n} left 2 8
-edge_group {tx_req_*} left 10 [expr {$height / 2 - 1}]
-edge_group {rx_req_*} left [expr {$height / 2 + 1}] [expr {$height - 4}]
+# Check that every signal port has a pin
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr ports
+    if {![dict exists $listed [$bterm getName]]} {
+        lappend misses "port [$bterm getName] is not in $pin_file"
+    }
+}
+foreach miss [lrange $misses 0 19] {
+    puts "pins: $miss"
+}
+if {[llength $misses]} {
+    error "[llength $misses] mismatches between $pin_file and the ports of $design_top"
+}
 
-# Results on the east edge below the macro rows
-set result_split [expr {$macro_bottom / 2}]
-edge_group {rx_res_*} right [expr {$result_split + 1}] [expr {$macro_bottom - 4}]
-edge_group {tx_res_*} right 4 [expr {$result_split - 1}]
+# Report the pins per edge
+foreach side {west east south north} {
+    set count [llength [dict keys [dict filter $listed value $side]]]
+    puts "$count pins on the $side edge"
+}
+puts "[dict size $listed] of $ports signal ports placed from $pin_file"
 
-# Test, commands, context reads and APB along the south edge from west to east
-edge_group {scan_* test_mode} bottom 4 [expr {0.16 * $width}]
-edge_group {cmd_*} bottom [expr {0.20 * $width}] [expr {0.48 * $width}]
-edge_group {ctx_*} bottom [expr {0.50 * $width}] [expr {0.78 * $width}]
-edge_group {apb_*} bottom [expr {0.82 * $width}] [expr {$width - 4}]
-
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 write_db $build_dir/2_3_pins.odb

@@ -6,11 +6,12 @@ CLOCK_CHECKPOINT ?= $(FLOW_BUILD)/final.odb
 CLOCK_SPEF ?= $(FLOW_BUILD)/final.spef
 TARGETS_CHECKPOINT ?= $(FLOW_BUILD)/final.odb
 
-# Options that wait for a whole sign-off run with them
+# Scan chain order and the ECO stage that adds cells
 # CHAIN_ORDER=leaf reorders the scan chains by clock leaf in the tree stage, and ECO_CELLS_IN_FLOW=1 puts the ECO
-# stage that adds cells between the threshold voltage ECO and the finishing stage.
-CHAIN_ORDER ?= stitch
-ECO_CELLS_IN_FLOW ?= 0
+# stage that adds cells between the threshold voltage ECO and the finishing stage. CHAIN_ORDER=stitch and
+# ECO_CELLS_IN_FLOW=0 give the flow of release 1.0.
+CHAIN_ORDER ?= leaf
+ECO_CELLS_IN_FLOW ?= 1
 export CHAIN_ORDER
 ifeq ($(ECO_CELLS_IN_FLOW),1)
 FINAL_INPUT := $(FLOW_BUILD)/eco_cells.odb
@@ -87,12 +88,12 @@ $(VIEWS_DIR)/feijoa_cle.lef: $(FLOW_STAMPS)/views.sha
 # The stages repair with the functional constraints only, so a miss in shift shows here before sign-off.
 shift-reports: $(FLOW_BUILD)/reports/cts_shift.rpt $(FLOW_BUILD)/reports/grt_shift.rpt
 
-$(FLOW_BUILD)/reports/cts_shift.rpt: $(FLOW_BUILD)/cts.odb constraints/shift.sdc constraints/shift_scan_enable.tcl scripts/mode_timing.tcl
+$(FLOW_BUILD)/reports/cts_shift.rpt: $(FLOW_BUILD)/cts.odb constraints/shift.sdc scripts/mode_timing.tcl
 	STAGE=cts MODE=shift PARASITICS=placement $(OPENROAD) scripts/mode_timing.tcl > $(FLOW_LOGS)/cts_shift.log 2>&1 || \
 		{ tail -n 30 $(FLOW_LOGS)/cts_shift.log; rm -f $@; exit 1; }
 	@tail -n 1 $@
 
-$(FLOW_BUILD)/reports/grt_shift.rpt: $(FLOW_BUILD)/grt.odb constraints/shift.sdc constraints/shift_scan_enable.tcl scripts/mode_timing.tcl
+$(FLOW_BUILD)/reports/grt_shift.rpt: $(FLOW_BUILD)/grt.odb constraints/shift.sdc scripts/mode_timing.tcl
 	STAGE=grt MODE=shift PARASITICS=global_routing $(OPENROAD) scripts/mode_timing.tcl > $(FLOW_LOGS)/grt_shift.log 2>&1 || \
 		{ tail -n 30 $(FLOW_LOGS)/grt_shift.log; rm -f $@; exit 1; }
 	@tail -n 1 $@

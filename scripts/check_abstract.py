@@ -91,11 +91,33 @@ def pin_layers(settings_path):
     return {"west": layers["hor"], "east": layers["hor"], "south": layers["ver"], "north": layers["ver"]}
 
 
+def shape_text(shape, units):
+    layer, *corners = shape
+    return f"{layer} " + " ".join(f"{value / units:.3f}" for value in corners)
+
+
+def pin_file_shapes(path, units):
+    shapes = {}
+    for line in read(path).splitlines():
+        if not line or line.startswith("#") or line.startswith("name,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 7:
+            print(f"check-abstract: FAILED, {path} has a row of {len(fields)} fields: {line}")
+            sys.exit(1)
+        name, _, layer = fields[:3]
+        if name in shapes:
+            print(f"check-abstract: FAILED, {path} lists {name} twice")
+            sys.exit(1)
+        shapes[name] = (layer, *(round(float(value) * units) for value in fields[3:]))
+    return shapes
+
+
 def main():
-    if len(sys.argv) != 5:
-        print("usage: check_abstract.py ABSTRACT.lef DESIGN.def NETLIST.v SETTINGS.tcl")
+    if len(sys.argv) != 6:
+        print("usage: check_abstract.py ABSTRACT.lef DESIGN.def NETLIST.v SETTINGS.tcl PINS.csv")
         sys.exit(2)
-    lef_path, def_path, netlist_path, settings_path = sys.argv[1:]
+    lef_path, def_path, netlist_path, settings_path, pin_file_path = sys.argv[1:]
     top = "feijoa_cle"
     lef = read(lef_path)
     misses = []
@@ -167,6 +189,28 @@ def main():
     if extra:
         misses.append(f"{len(extra)} abstract pins are no netlist port, first {extra[0]}")
 
+    # Compare each signal pin with the pin file, exactly in database units
+    units = re.search(r"DATABASE MICRONS (\d+) ;", lef)
+    if not units:
+        print(f"check-abstract: FAILED, no DATABASE MICRONS in {lef_path}")
+        sys.exit(1)
+    units = int(units.group(1))
+    listed = pin_file_shapes(pin_file_path, units)
+    signal_pins = sorted(set(pins) - set(SUPPLIES))
+    for name in sorted(set(listed) - set(pins)):
+        misses.append(f"pin {name} of {pin_file_path} is no PIN of the abstract")
+    for name in signal_pins:
+        if name not in listed:
+            misses.append(f"pin {name} is not in {pin_file_path}")
+            continue
+        shapes = [(layer, *(round(value * units) for value in corners)) for layer, *corners in pins[name][1]]
+        if shapes != [listed[name]]:
+            found = "; ".join(shape_text(shape, units) for shape in shapes)
+            misses.append(f"pin {name} at {found}, pin file {shape_text(listed[name], units)}")
+    compared = len(set(signal_pins) & set(listed))
+    print(f"check-abstract: {compared} signal pins compared with {pin_file_path}, "
+          f"{len(signal_pins)} in the abstract and {len(listed)} in the file")
+
     # Check the supply pins lie on M9 only
     for supply, use in SUPPLIES.items():
         if supply not in pins:
@@ -206,7 +250,8 @@ def main():
     if misses:
         print(f"check-abstract: FAILED, {len(misses)} misses")
         sys.exit(1)
-    print(f"check-abstract: passed, {len(ports)} ports on their planned edges and layers, supplies on {SUPPLY_LAYER}")
+    print(f"check-abstract: passed, {len(ports)} ports on their planned edges and layers, "
+          f"{compared} pins as in {pin_file_path}, supplies on {SUPPLY_LAYER}")
 
 
 if __name__ == "__main__":

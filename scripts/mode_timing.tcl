@@ -29,11 +29,6 @@ foreach corner {ss ff} {
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-# Time the scan enable network in shift, where asked
-# Freed, scan_en also opens the functional paths into the flops, which shift then times against its own port budgets.
-if {$mode eq "shift" && [info exists ::env(SHIFT_SCAN_ENABLE)] && $::env(SHIFT_SCAN_ENABLE) eq "1"} {
-    source constraints/shift_scan_enable.tcl
-}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
