@@ -279,14 +279,21 @@ proc driver_of {net} {
     return NULL
 }
 
-# Clock each SRAM pair through a buffer at its pins, from the nearest net that feeds the leaf cells
-# The buffer then stands at the level of the gates and leaf buffers, and the pair sees the clock with the registers.
-# It carries the pair's 50 fF, so that the leaf net sees a single buffer input.
+# Clock each SRAM pair through a buffer at its pins, from the nearest net one level above those that feed the leaf cells
+# The pair then sees the clock one buffer ahead of the registers that launch into it. Its inputs need 50 ps of hold,
+# and hung level with the registers it was clocked 10.5 ps after them on average (run final-14), which took 1,416
+# hold buffers, while its setup paths in and out kept 575 and 382 ps (run release-17). The buffer carries the pair's
+# 50 fF, so that the upper net sees a single buffer input.
 set leaf_nets {}
 foreach net $gated_nets {
     set leaf_cell [driver_of $net]
     set input [$leaf_cell findITerm [expr {[string match ICG* [[$leaf_cell getMaster] getName]] ? "CLK" : "A"}]]
-    dict set leaf_nets [$input getNet] 1
+    set leaf_net [$input getNet]
+    set leaf_driver [driver_of $leaf_net]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set leaf_net [[$leaf_driver findITerm A] getNet]
+    }
+    dict set leaf_nets $leaf_net 1
 }
 set pairs {}
 foreach pin $sram_pins {
