@@ -385,28 +385,27 @@ chain takes 885 shift cycles.
    * - ``scan_in[16]``, ``scan_out[16]``
      - chain 16, on ``apb_clk``
 
-In mode ``shift`` both clocks run at 100 MHz with ``scan_en``,
-``test_mode``, ``rst_n`` and ``apb_rst_n`` held at 1, and every port takes
-40% of the 10 ns period outside the block. In functional operation hold
-``scan_en`` and ``test_mode`` at 0. Only the ``func`` and ``shift`` modes
-are constrained. A capture cycle is not a mode of its own, but
-``test_mode`` acts only on the reset multiplexers, so with both resets
-held high a capture cycle sees the paths of the functional mode.
+In mode ``shift`` both clocks run at 100 MHz from one tester clock. The
+chip must bring that clock to ``clk`` and ``apb_clk`` in phase, as one
+clock tree brings a clock to two taps, balanced to this block's insertion
+delays in the same way as in functional operation (section Clocks). The
+shift constraints time every path between the two trees as a path of one
+clock, and only the functional crossings keep their 1 ns bound.
+``test_mode``, ``rst_n`` and ``apb_rst_n`` are held at 1 during shift, and
+every port, ``scan_en`` included, takes 40% of the 10 ns period outside the
+block, counted from the mean clock arrival at the ``clk`` registers for
+``scan_en``. In functional operation hold ``scan_en`` and ``test_mode`` at
+0. Only the ``func`` and ``shift`` modes are constrained. A capture cycle is
+not a mode of its own, but ``test_mode`` acts only on the reset
+multiplexers, so with both resets held high a capture cycle sees the paths
+of the functional mode.
 
-Because the shift mode holds ``scan_en`` at 1, its transitions are not
-timed there, and the flow repairs hold only under the functional
-constraints, where ``scan_en`` is held at 0. Timed in shift with its 40%
-budget, ``scan_en`` misses hold on 12 scan enable pins next to its input
-buffer by up to 17.7 ps at SS and 16.0 ps at FF (run final-14). This is
-open in release 1.0, and the hand-off's shift SDC will not show it, because
-sign-off bounds each path between the two clocks by 1 ns, which a timed
-``scan_en`` cannot meet.
-Until it is repaired, switch ``scan_en`` only while both shift clocks are
-stopped, and let it settle before the next edge. If your test controller
-must switch it on a running clock, its earliest arrival at the pin must
-come at least 17.7 ps after the mean arrival of the table at SS and 16.0 ps
-at FF, since the miss was timed with a minimum input delay of 0. TT was
-not timed for this.
+``scan_en`` switches between shift and capture on a running shift clock.
+Its whole network, the scan enable pins of the flops and the test enables
+of the clock gates, is timed for setup and hold in mode ``shift`` at every
+corner, and the hand-off's shift SDC carries it. In release 1.0 the shift
+constraints held ``scan_en`` at 1, so a release 1.0 block must switch it
+only while both shift clocks are stopped.
 
 Power
 -----

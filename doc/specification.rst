@@ -21,7 +21,7 @@ The block is one flat ASAP7 macro with sixteen ``fakeram_256x64`` SRAMs.
    * - ``clk``
      - 1.0 GHz at SS (0.63 V, 100 C) with OCV, hold also at FF, uncertainty 30 ps setup and 8 ps hold
    * - ``apb_clk``, scan shift
-     - 200 MHz asynchronous to ``clk``, 100 MHz
+     - 200 MHz asynchronous to ``clk``, in shift both clocks at 100 MHz from one tester clock, in phase at the pins
    * - clock tree
      - at most 350 ps insertion and 80 ps skew, SRAM clock pins included
    * - lookup latency
@@ -336,10 +336,13 @@ The 660 lookup pins are given a stretch of about 163 um of the west edge
 on M4 and M6, with ``clk`` and ``rst_n`` at its south end. The 52 result
 pins lie on the east edge under the macro rows. The south edge holds, from
 west to east, the test, command, context and APB pins, and the 694 command
-and context pins are given 118.5 um on M5 and M7. The pin placer puts each
-pin near its cells, so the groups use only part of their stretches (about
-47 um of the west edge and 45 um of the south edge in run final-14, listed
-in *Feijoa-CLE integration notes*, section Pins).
+and context pins are given 118.5 um on M5 and M7. In release 1.0 the pin placer
+put each pin near its cells, so the groups use only part of their
+stretches (about 47 um of the west edge and 45 um of the south edge,
+listed in *Feijoa-CLE integration notes*, section Pins). Every later
+release keeps those positions: the flow places each pin from a pin file
+generated from release 1.0's abstract, so the block drops into the chip
+in place of release 1.0.
 
 Power
 -----
@@ -401,10 +404,12 @@ Every functional flop is a scan flop, and clock gates take ``scan_en`` on
 their test enable. Sixteen chains are stitched by location on ``clk``
 and chain 16 on ``apb_clk``. The reset synchronizer flops stay off the
 chains, and no chain ends on a synchronizer's first stage, where a value
-can be metastable. The flow can reorder each chain once the clock tree is
+can be metastable. The flow reorders each chain once the clock tree is
 built, so that the flops of one leaf clock cell follow each other, which
-keeps clock skew off all but the hops between leaves (``CHAIN_ORDER=leaf``,
-not yet taken through a whole sign-off run). Synthesis maps to RVT and
+keeps clock skew off all but the hops between leaves (``CHAIN_ORDER=leaf``;
+release 1.0 kept the stitching order). In shift both clocks come from one
+tester clock, in phase at the pins, and ``scan_en`` is timed against it
+with the budget of the other test ports. Synthesis maps to RVT and
 LVT, and SLVT is allowed on at most 25% of cells where timing needs it.
 
 Verification

@@ -76,11 +76,50 @@ puts "global route overflow: $overflow"
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Split nets of more than 64 loads
-# Such nets read up to 24% more slew once extracted than on the global route at the 90th percentile, against at most
-# 15% for smaller nets, and the one net that left detailed routing over the limit had 69 loads, 222 ps on the global
-# route and 333 ps extracted (run release-19).
-set_max_fanout 64 [current_design]
+# Split each wide net whose slew is near the limit
+# A net of 40 loads or more whose worst load reads over 200 ps here gets a buffer for the half of its loads that lie
+# farthest from its driver. One such net of 69 loads read 222 ps here and 333 ps once routed and extracted, its route
+# a chain of 90 um on M2 to M5 with about 300 vias (run release-19), while no other net went past the margin below. A
+# fanout limit of 64 in its place left fanout buffers up to 81 ps over the limit (run release-20). The names are given,
+# since insert_buffer crashes while making one.
+set split_nets 0
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] < 40 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set worst 0.0
+    foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$worst <= 200.0 || [llength $driver] != 1} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $load]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach entry $far {
+        set centre_x [expr {$centre_x + [lindex $entry 1] / double([llength $far])}]
+        set centre_y [expr {$centre_y + [lindex $entry 2] / double([llength $far])}]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -load_pins [lmap entry $far {lindex $entry 3}] \
+        -buffer_name wide_split_$split_nets -net_name wide_split_net_$split_nets \
+        -location [list [expr {$centre_x / $units}] [expr {$centre_y / $units}]]
+    puts [format "split %s: %d loads, worst slew %.1f ps, %d loads moved to a buffer" [get_full_name $net] \
+        [llength $loads] $worst [llength $far]]
+    incr split_nets
+}
+puts "wide nets split: $split_nets"
+
+# Repair slew, setup and hold
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 20

@@ -176,17 +176,38 @@ path removes the bound that sign-off wants on every crossing, and the
 bound it accepts is a ``set_max_delay`` of at most 1 ns, the
 specification's limit. The paths from the tester through the scan
 enable network take the 4 ns budget and about 2.5 ns more at SS, so no
-such bound can hold. ``constraints/shift.sdc`` therefore holds
-``scan_en`` high again for sign-off, and the flow times it free in shift
-on its own: ``constraints/shift_scan_enable.tcl``, read after the shift
-constraints, frees it, adds its budget against the APB clock and sets the
-cross-clock paths through it false. The ECO stage's check in shift reads
-it, and so do the shift reports after the tree and after global routing
-(``reports/cts_shift.rpt`` and ``grt_shift.rpt``) when
-``SHIFT_SCAN_ENABLE=1`` is given. The ECO stage frees ``scan_en`` in its repair session as
-well, since both modes count its minimum delay from the mean clock
-arrival, so one repair serves both modes. ``signoff/pending`` keeps the
-item open as ``scan_enable_timing``.
+such bound can hold. Release 1.0 therefore held ``scan_en`` high in its
+shift constraints, and the flow timed it free on its own through an
+overlay that gave it a budget against each clock.
+
+What made ``scan_en`` a crossing was the constraints' model of the shift
+clocks, which kept ``clk`` and ``apb_clk`` apart although the tester
+drives both from one clock. The specification now says so: in shift both
+clocks come from one tester clock, in phase at the block's pins, and the
+integration notes make that a condition on the chip. ``constraints/shift.sdc``
+times the paths between the two trees as paths of one clock, leaves
+``scan_en`` free with the budget of the other test ports, and bounds the
+functional crossings at the registers that cross (the first stages of
+the two synchronizers and the APB read data), since a bound written
+between the clocks would catch the port as well. The early sign-off run
+on the placed database of release-17 passes ``constrained``,
+``exceptions`` and ``sdc`` with it. Timed with these constraints on the
+database of release-17, shift hold misses by up to 14.5 ps at FF on 16
+scan enable pins of the transmit lane's key store (18.1 ps at SS on 18), and on the database that the ECO
+stage left in run release-19 it reads +13.9 ps, with no functional ``D``
+pin under +15.0 ps. The misses on ``D`` pins that the overlay showed on
+that database do not appear under the new constraints.
+
+The overlay is gone. The tree, global routing and both ECO stages free
+``scan_en`` for their repairs and cut only its setup in the functional
+mode. Both modes count its minimum input delay from the mean arrival at
+the ``clk`` registers, with the same tree, derates and uncertainty, so
+the hold that these repairs see on the core's scan enable pins is their
+hold in shift. The 45 APB scan enable pins are launched against the
+``clk`` tree's mean arrival and captured on the much shorter APB tree,
+which gives them over 1 ns of hold in shift. The shift reports after the
+tree and after global routing, and the ECO stage's check in shift, read
+``constraints/shift.sdc`` as sign-off does.
 
 Both changes in a whole run
 ---------------------------
