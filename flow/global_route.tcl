@@ -89,12 +89,12 @@ foreach net [get_nets *] {
     if {[llength $loads] < 40 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
         continue
     }
-    set worst 0.0
+    set worst_slew 0.0
     foreach load $loads {
-        set worst [expr {max($worst, [get_property $load slew_max])}]
+        set worst_slew [expr {max($worst_slew, [get_property $load slew_max])}]
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$worst <= 200.0 || [llength $driver] != 1} {
+    if {$worst_slew <= 200.0 || [llength $driver] != 1} {
         continue
     }
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
@@ -114,7 +114,7 @@ foreach net [get_nets *] {
         -buffer_name wide_split_$split_nets -net_name wide_split_net_$split_nets \
         -location [list [expr {$centre_x / $units}] [expr {$centre_y / $units}]]
     puts [format "split %s: %d loads, worst slew %.1f ps, %d loads moved to a buffer" [get_full_name $net] \
-        [llength $loads] $worst [llength $far]]
+        [llength $loads] $worst_slew [llength $far]]
     incr split_nets
 }
 puts "wide nets split: $split_nets"
