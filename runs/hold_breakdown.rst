@@ -61,9 +61,12 @@ script of layer values that is sourced after the platform's::
         openroad -no_init -no_splash -threads 4 -exit scripts/hold_breakdown.tcl
 
 ``PARASITICS`` is ``placement``, ``global_routing`` or a SPEF file. The
-script stops with an error on any endpoint it cannot place in a class,
-on a buffer whose fanout reaches no timed endpoint, and on a hold cell
-that is not a buffer. Its first run on cts-12 stopped at a clock gate
+script frees ``scan_en`` as the flow's repairs do, and stops with an error
+on any endpoint it cannot place in a class, on a buffer whose fanout
+reaches a pin without a hold path or no timed endpoint at all, and on a
+hold cell that is not a buffer. The APB scan enable pins are the one
+exception to the second rule: they share nets with core scan enable pins,
+and only ``shift`` times their hold. Its first run on cts-12 stopped at a clock gate
 enable, which then became the class ``gate``::
 
     Error: hold_breakdown.tcl, 142 no class for the hold endpoint u_lane_rx.u_delay.stage[1].u_gate.u_icg/ENA (ICGx4_ASAP7_75t_L ENA)

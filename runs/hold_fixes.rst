@@ -272,6 +272,13 @@ of those pins falls short by up to 16.6 ps once they are routed. Neither
 is done, so the shift reports of the default flow read the sign-off
 constraints again unless ``SHIFT_SCAN_ENABLE=1`` is given.
 
-Until a whole run passes with them, both changes stay options
-(``CHAIN_ORDER=leaf`` and ``ECO_CELLS_IN_FLOW=1``), and the default flow
-is the release flow.
+Both changes stayed options until the shift constraints were settled.
+With the scan enable timed by ``constraints/shift.sdc`` and repaired in
+the flow, run release-20 took them through the whole flow as its default,
+together with an earlier SRAM clock and a split of wide nets at global
+routing (``runs/release_1_1.rst``).
+
+The 44 pins over the slew limit in run release-19 sit on one net of 69
+loads, which was already 26.7 ps over on the routed wires before any
+threshold voltage swap; the swaps of its driver to LVT and SLVT lowered
+that to 13.4 ps, so the ECO did not cause the miss.

@@ -67,3 +67,8 @@ release-19-grt,5c75c41,default,8,grt of a clean clone of d24c93f (chains ordered
 release-19-eco,5c75c41,default,8,drt and threshold voltage ECO (0 router violations; 44 slew pins up to 13.4 ps over on one net),,,,,,8.0,0.0,9.2,,0,hold_fixes.rst
 release-19-eco-cells,5c75c41,default,8,ECO stage of 0e2fe69 (1 slew and 14 hold buffers; 30 nets rerouted; check failed: 25 slew pins up to 7.9 ps over),,,,,,8.0,0.0,15.0,,0,hold_fixes.rst
 release-19-eco-cells-m20,5c75c41,default,8,ECO stage of 2ab5000 on the same database (25 buffers; 47 nets rerouted; functional check met; shift check failed: hold -16.6 ps at FF),,,,,,8.0,0.0,15.0,,0,hold_fixes.rst
+release-20-fanout-grt,5c75c41,default,8,grt with a fanout limit of 64 at the last repair (3925 + 421 + 1955 hold buffers; 33 slew violations up to 81 ps over; stopped),,,,,,-0.2,-0.3,16.3,0,,release_1_1.rst
+release-20-grt,5c75c41,default,8,grt splitting 9 wide nets (3925 + 421 + 1955 hold buffers; 28 min),,,,,,-0.2,-0.2,16.2,0,,release_1_1.rst
+release-20-eco,5c75c41,default,8,drt (73 min; 0 violations) and threshold voltage ECO (5 swaps; no slew pin over),,,,,,13.6,0.0,4.6,,0,release_1_1.rst
+release-20-eco-cells,5c75c41,default,8,ECO stage (12 slew and 6 hold buffers; 0 router violations; func and shift checks met),,,,,,13.6,0.0,13.3,,0,release_1_1.rst
+release-1-0-rebuild,5c75c41,default,8,signoff of a clean clone of 11e20b1 (SIGNOFF PASS; 5160 + 998 + 3309 hold buffers),51478,49922,65274,10574,61.3,4.7,0.0,2.9,0,0,release_1_1.rst

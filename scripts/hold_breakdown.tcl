@@ -38,6 +38,11 @@ puts "hold breakdown of $checkpoint, parasitics $parasitics"
 read_db $checkpoint
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Free the scan enable as the flow's repairs do
+# Its hold in shift is its hold here, and its setup is timed in shift only.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) ne ""} {
@@ -129,6 +134,9 @@ proc endpoint_class {end_pin start_pin} {
     set end_term [[$end_iterm getMTerm] getName]
     if {[$end_master isBlock]} {
         return sram
+    }
+    if {[regexp {^(SDF|ICG)} [$end_master getName]] && $end_term eq "SE"} {
+        return enable
     }
     if {$start_iterm eq "NULL"} {
         return input
@@ -258,6 +266,10 @@ foreach inst [$block getInsts] {
     set classes {}
     foreach key [net_endpoints $output] {
         if {![dict exists $endpoints $key]} {
+            # An APB scan enable pin shares its net with core ones, and only shift times its hold
+            if {[string match */SE $key]} {
+                continue
+            }
             error "hold buffer [$inst getName] feeds $key, which has no hold path at FF"
         }
         lassign [dict get $endpoints $key] class slack leaves
@@ -311,7 +323,7 @@ proc mean_largest {name key} {
     lassign $table($key) number sum largest
     return [format "%.1f / %.1f" [expr {$sum / $number}] $largest]
 }
-set classes {scan sram input output register gate}
+set classes {scan enable sram input output register gate}
 set near 0
 array set all_leaves {}
 array set near_count {}
