@@ -44,6 +44,45 @@ inside the registers' range at every corner (282.6 to 295.5 ps against
 net that feeds the leaf buffers, so that the SRAMs see the clock one
 buffer ahead of the registers that launch into them.
 
+The whole run release-20 shows that it pays, so the change stays. The
+figures below come from ``make clock-report`` and from the worst paths
+into and out of the SRAMs, both on the final database and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-17
+     - release-20
+   * - SRAM clock pins at SS, from the ``clk`` pin (ps)
+     - 282.6 to 295.5
+     - 251.7 to 272.7
+   * - SRAM clock pins ahead of the register mean at SS (ps)
+     - 6.1 to 19.0 behind
+     - 3.4 to 24.4 ahead
+   * - Insertion and skew at SS, SRAM pins included (ps)
+     - 312.0 and 70.4
+     - 304.7 and 63.7
+   * - Worst setup out of an SRAM at SS (ps)
+     - +382.5
+     - +415.3
+   * - Worst setup into an SRAM at SS (ps)
+     - +575.2
+     - +562.1
+   * - Worst hold into an SRAM at FF (ps)
+     - +0.9
+     - +15.2
+   * - Hold buffers on SRAM inputs at global routing
+     - 1,416
+     - 647
+
+An earlier SRAM clock takes time from the paths out of the SRAMs, which
+have over 380 ps to spare at SS, and gives it to the hold of the paths
+into them. The paths out of the SRAMs gained setup in release-20 all the
+same, as their capture registers moved in placement, and the tree kept
+within its limits, since the SRAM pins now sit inside the registers'
+range rather than behind its mean.
+
 Slew on one wide net
 --------------------
 
