@@ -69,9 +69,9 @@ the plan was fixed for each. The bench tests named below are described in
    * - R9
      - A hand-built trunk leaves gated branches unbalanced (an ICGx1 adds 42 to 68 ps at SS), and a fakeram clock pin on a leaf arrives late, so skew reaches 82 to 108 ps.
      - high
-     - One tree from the ``clk`` pin over leaf cells only: every clock gate split by location into ICGx4 clones of at most 16 registers, a BUFx6f for each group of ungated registers, and each SRAM pair on a BUFx12f at its pins, fed from the nearest net that feeds leaf cells. The first fix, 85 ICGx1 gates in front of whole registers balanced by the tree builder, gave 525.7 ps and 145.9 ps at SS (run grt-08).
+     - One tree from the ``clk`` pin over leaf cells only: every clock gate split by location into ICGx4 clones of at most 16 registers, a BUFx6f for each group of ungated registers, and each SRAM pair on a BUFx12f at its pins, fed since release 1.1 from the net one level above the leaf nets. The first fix, 85 ICGx1 gates in front of whole registers balanced by the tree builder, gave 525.7 ps and 145.9 ps at SS (run grt-08).
      - skew and insertion script (``make clock-report``) at every corner, SRAM pins included, on the final database and its SPEF
-     - met on the signed-off block (run final-14): insertion 312.0 / 246.3 / 211.2 ps and skew 70.4 / 63.0 / 60.1 ps at SS / TT / FF, SRAM pins within 19.0 ps of the register mean; the sign-off clocks check passes
+     - met on the signed-off block of release 1.1 (run release-21): insertion 304.7 / 240.4 / 205.5 ps and skew 63.7 / 57.1 / 54.0 ps at SS / TT / FF, SRAM pins from 3.4 to 24.4 ps ahead of the register mean at SS (release 1.0, run final-14: 312.0 / 246.3 / 211.2 ps and 70.4 / 63.0 / 60.1 ps); the sign-off clocks check passes
    * - R10
      - A row of four banks needs 165.8 um plus the west band. At 7 banks the outline is about 5 um too narrow for it, and 9 banks would need a row of five.
      - medium

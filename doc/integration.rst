@@ -6,10 +6,10 @@ outline. The die is 211.68 x 177.12 um (37,492.8 um2) around a core of
 207.36 x 172.80 um, fixed at RTL freeze, and the core sits 2.16 um inside
 the die on every side. The ports and registers are specified in
 *Feijoa-CLE interface*, and the design in *Feijoa-CLE specification*.
-The views are those of release 1.0, built by run release-17 from commit
-11e20b1. That run repeats run final-14 exactly (the same cell counts and
-the same figure in every sign-off check), so the figures below that were
-measured on final-14 hold for the release too. Any other run is named.
+The views are those of release 1.1, built by run release-21 from commit
+7d91a9c, with the same die and pins as release 1.0. Figures measured on
+earlier runs are named with their run; the pin spans of run final-14 hold
+for every release, since the pins are placed from a fixed pin file.
 
 Placement
 ---------
@@ -144,7 +144,7 @@ Clocks
 table gives the arrival of the rising edge at the register clock pins,
 counted from the clock pin and extracted on the routed block. To the spine
 the ``clk`` pin is one sink whose registers lie, on average, the mean of
-the table behind it (276.4 ps at SS).
+the table behind it (276.1 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -158,45 +158,45 @@ the table behind it (276.4 ps at SS).
      - Mean from the spine's edge (ps)
    * - ``clk``
      - SS
-     - 241.6, 276.4, 312.0
-     - 282.6 to 295.5
-     - 70.4
+     - 241.0, 276.1, 304.7
+     - 251.7 to 272.7
+     - 63.7
      - 290.8
    * - ``clk``
      - TT
-     - 183.3, 213.7, 246.3
-     - 216.7 to 230.4
-     - 63.0
-     - 223.7
+     - 183.2, 213.5, 240.4
+     - 191.3 to 213.6
+     - 57.1
+     - 223.6
    * - ``clk``
      - FF
-     - 151.1, 179.1, 211.2
-     - 180.2 to 194.5
-     - 60.1
-     - 186.6
+     - 151.6, 179.0, 205.5
+     - 158.3 to 182.1
+     - 54.0
+     - 186.7
    * - ``apb_clk``
      - SS
-     - 67.3, 67.9, 68.6
+     - 67.2, 67.7, 68.5
      - 
      - 1.3
-     - 79.9
+     - 79.7
    * - ``apb_clk``
      - TT
-     - 49.1, 49.5, 50.1
+     - 49.0, 49.5, 50.1
      - 
-     - 1.0
+     - 1.1
      - 57.8
    * - ``apb_clk``
      - FF
-     - 38.9, 39.3, 39.9
+     - 38.8, 39.3, 39.9
      - 
-     - 1.0
+     - 1.1
      - 45.5
 
 The skew is taken over every register and SRAM clock pin of the clock
 (``apb_clk`` drives no SRAM).
 The last column adds the delay of the BUFx2 driver that the SDC puts in
-front of the clock pin (14.4 ps at SS for ``clk``), which stands for the
+front of the clock pin (14.7 ps at SS for ``clk``), which stands for the
 spine. Each arrival is the midpoint of the early and late arrival, which
 removes the 5% derate.
 
@@ -209,13 +209,13 @@ neighbour's side of the budget holds only if its own registers see that
 same edge at that same time. Balance the registers of the parser, the
 context fetch, the command source and the context store to this block's
 mean arrival at each corner, which is the last column when it is counted
-from the edge at the input of the spine's driver. The 1,761 port registers on ``clk`` lie within
-28.5 ps of the mean at SS (26.5 ps at TT, 26.2 ps at FF), and the APB port
-registers within 0.7 ps.
+from the edge at the input of the spine's driver. The 1,762 port registers on ``clk`` lie within
+29.4 ps of the mean at SS (25.5 ps at TT, 23.5 ps at FF), and the APB port
+registers within 0.8 ps.
 
 The Liberty models of the hand-off also carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (227.7 and
-316.4 ps at SS for a rising edge), as the timing-model writer computes
+316.4 ps at SS for a rising edge in run release-17), as the timing-model writer computes
 them. Balance the spine to the table above, which is what the port
 budgets were signed off against.
 
@@ -459,7 +459,7 @@ their pitch and positions, and keep your M8 in the gaps between the block's
 own M8 straps, which the abstract obstructs.
 
 The static drop inside the block was measured at the workload's power of
-91.0 mW at TT (0.7 V, about 130 mA), with 1.5 mW added to the Liberty
+90.85 mW at TT (0.7 V, about 130 mA), with 1.5 mW added to the Liberty
 power of each SRAM (69.1 mW for all sixteen) and the supply held ideal on
 all ten pin shapes of each rail. It is an estimate, because the SRAM's
 power rests on its typical-only model and the activity comes from a
@@ -474,16 +474,17 @@ simulation without cell delays.
      - Limit
      - Left for your grid
    * - ``VDD``
-     - 8.6 mV, 1.23%
+     - 9.24 mV, 1.32%
      - 3%
-     - 1.77%
+     - 1.68%
    * - ``VSS``
-     - 8.04 mV, 1.15%
+     - 8.19 mV, 1.17%
      - 3%
-     - 1.85%
+     - 1.83%
 
-The worst point of both rails is a clock buffer near the north edge
-(``sram_clock_buffer_2``, at about 147.3, 173.1 um). The drop of your grid
+The worst point of ``VDD`` is a cell at about 66.7, 100.2 um, and that of
+``VSS`` a clock buffer near the north edge (``sram_clock_buffer_2``, at
+about 147.3, 173.3 um). The drop of your grid
 down to these pins adds to the block's own, so the 3% limit holds at the
 cells only if your grid, at this block's current, drops no more than the
 last column.
@@ -545,8 +546,9 @@ The views have these limits:
 * LVS is by connectivity, since ASAP7 has no LVS deck. The GDS's metal and
   vias were traced to the cells' pins and no device was extracted. The
   SRAMs are black boxes taken as their LEF pins, in DRC too.
-* DRC ran 258 rules on the 80 windows of 396 that ``signoff`` draws. The
-  48,226 markers there lie in the 18 rules that stock blocks break too, and
-  are set aside.
+* DRC ran 258 rules on the 80 windows of 396 that ``signoff`` draws, and
+  on the windows of eight more draws (``runs/release_1_1.rst``, section DRC
+  draws). The 48,332 markers of the release draw lie in the 18 rules that
+  stock blocks break too, and are set aside.
 * No antenna check was run, because the kit has no antenna rules, and
   current density is not judged.

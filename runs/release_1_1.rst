@@ -230,3 +230,221 @@ choice is not stable from one run to the next. Every figure stays within
 ``record``'s 2%, so a release is repeated within that band rather than to
 the bit, and the comparisons in this record rest on figures that move by
 much more than that.
+
+Release 1.1: run release-21
+---------------------------
+
+Run release-21 is the release-grade run of commit 7d91a9c, the commit that
+holds the record renewed from run release-20: a fresh clone beside the
+specification's limits, with an empty ``build``, through ``make signoff
+SIGNOFF_FLAGS=--release``. For its first 20 minutes short analysis runs on
+release-20's database shared the machine (its clock tree stage took 8.5
+minutes against 5 in release-17), and from the GDS on the extra DRC draws
+below ran beside the ``signoff`` run. It ended in **SIGNOFF PASS** with
+``--release``: 29 checks passed, ``lock``, ``goals`` and ``record``
+among them, and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
+``faults`` not applicable. Every own check and view check passed after
+it. The flow repeated run release-20 (the same hold buffers at each stage,
+the same final netlist byte for byte, and the same figure in every
+``signoff`` check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0 (release-17)
+     - Release 1.1 (release-21)
+     - Release 1.1 target
+   * - Hold buffers (tree, global routing, ECO stage)
+     - 9,794 (5,160, 4,634, none)
+     - 6,307 (3,925, 2,376, 6)
+     - at most 6,500
+   * - Cells in the final block
+     - 65,604
+     - 61,973
+     - at most 62,500
+   * - Power on the workload (TT)
+     - 90.96 mW
+     - 90.85 mW
+     - under 91.0 mW
+   * - Cell area
+     - 10,598.5 um2
+     - 10,325.1 um2
+     - under 10,598 um2
+   * - Hold at FF, ``func`` / ``shift``
+     - +0.9 / +0.9 ps (``scan_en`` held at 1 in ``shift``)
+     - +13.3 / +13.3 ps (``scan_en`` timed)
+     - at least +5 ps
+   * - Worst slew at SS / TT / FF (limit 320 ps)
+     - 308.5 / 305.4 / 318.5 ps
+     - 255.7 / 224.8 / 224.6 ps
+     - at least 5 ps under the limit
+   * - Setup at SS in ``func``
+     - +8.0 ps
+     - +13.6 ps
+     - at least +8.0 ps
+   * - Clock insertion / skew at SS, SRAM pins included
+     - 312.0 / 70.4 ps
+     - 304.7 / 63.7 ps
+     - at most 350 / 80 ps
+   * - Clock insertion / skew at TT
+     - 246.3 / 63.0 ps
+     - 240.4 / 57.1 ps
+     - at most 350 / 80 ps
+   * - Clock insertion / skew at FF
+     - 211.2 / 60.1 ps
+     - 205.5 / 54.0 ps
+     - at most 350 / 80 ps
+   * - Static IR drop, VDD / VSS
+     - 1.23% / 1.15%
+     - 1.32% / 1.17%
+     - at most 3%
+   * - SLVT share
+     - 87 of 65,604 cells
+     - 58 of 61,973 cells
+     - at most 25%
+   * - DRC
+     - clean on the 80 windows of the release draw
+     - clean on every window of nine draws (below)
+     - clean
+   * - LVS
+     - clean by connectivity
+     - clean by connectivity
+     - clean
+
+Every target of release 1.1 is met. Timing by mode and corner, from
+``signoff``'s ``slack`` check (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release-17
+     - Setup, release-21
+     - Hold, release-17
+     - Hold, release-21
+   * - ``func`` SS
+     - +8.0
+     - +13.6
+     - +20.7
+     - +46.8
+   * - ``func`` TT
+     - +174.6
+     - +171.6
+     - +13.9
+     - +27.9
+   * - ``func`` FF
+     - +241.1
+     - +237.4
+     - +0.9
+     - +13.3
+   * - ``shift`` SS
+     - +594.1
+     - +589.5
+     - +20.7
+     - +46.8
+   * - ``shift`` TT
+     - +735.2
+     - +732.3
+     - +13.9
+     - +27.9
+   * - ``shift`` FF
+     - +811.1
+     - +807.8
+     - +0.9
+     - +13.3
+
+The worst setup path at SS ends at
+``u_cmd.u_tree_search.leaf_bit[1]``, and the worst hold path at FF at
+``bank[1].u_bank.transport_data[51]`` (``runs/release-21``).
+
+Run time by stage (minutes). Release-17 shared the machine with a second
+flow throughout; release-21 shared it only as said above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - release-17
+     - release-21
+   * - synthesis to detailed placement
+     - 9
+     - 10
+   * - scan stitching and clock tree
+     - 6
+     - 9
+   * - global routing
+     - 55
+     - 27
+   * - detailed routing (eight threads)
+     - 86
+     - 72
+   * - threshold voltage ECO
+     - 6
+     - 6
+   * - ECO stage that adds cells
+     - none
+     - 46
+   * - fill, GDS, extraction and views
+     - 16
+     - 19
+   * - ``signoff run``
+     - 71
+     - 85
+   * - own checks, hand-off and view checks
+     - 25
+     - 23
+   * - whole ``make signoff``
+     - 278
+     - 300
+
+The ECO stage changes 33 nets, but its router's pin access and two
+optimization passes walk the whole die, 6 and about 11 minutes each.
+
+DRC draws
+---------
+
+``signoff`` draws 80 of the die's 396 windows for the DRC deck. On the
+release database, ``signoff run signoff/feijoa_cle.toml --only drc --seed
+N --out DIR`` ran with seeds 1 to 8 beside the release draw, and each
+passed with no violation (stock-rule markers, not judged, from 45,218 to
+49,567 per draw). ``scripts/drc_windows.py`` counts the distinct windows
+that the nine draws cut:
+
+.. code-block:: text
+
+   release draw: 80 windows, 80 not drawn before, 80 in all
+   seed 1: 80 windows, 50 not drawn before, 130 in all
+   seed 2: 80 windows, 34 not drawn before, 164 in all
+   seed 3: 80 windows, 22 not drawn before, 186 in all
+   seed 4: 80 windows, 19 not drawn before, 205 in all
+   seed 5: 80 windows, 8 not drawn before, 213 in all
+   seed 6: 80 windows, 7 not drawn before, 220 in all
+   seed 7: 80 windows, 9 not drawn before, 229 in all
+   seed 8: 80 windows, 3 not drawn before, 232 in all
+   drc-windows: 232 of 396 windows of 9.622 x 9.840 um drawn; 228 placed below, 4 not placed (few shapes, over an SRAM)
+   ...........#..........
+   ...#..#...##...#...##.
+   .###..#...#....#...#..
+   .####.#...##..........
+   #####..#..##...#...#..
+   #####.#...##..##..##..
+   #####.#...##...#...#..
+   #####.#...#....#...#..
+   .####.#...##...#...#..
+   #####.#############.#.
+   ##########.#####..#...
+   ########.##########..#
+   ###.#############....#
+   .#################....
+   ##################.#..
+   .####################.
+   .#....##############..
+   #.....###########.#..#
+
+The draws are not spread evenly: most windows over the SRAM rows in the
+north half never came up, and the new windows per draw fell from
+50 to 3, so more draws add little; the coverage is left there, at 232 of
+396 windows. In the map north is up, and each mark is a window placed by
+its shapes; 4 of the 232 hold too few shapes to place.

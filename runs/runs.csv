@@ -73,3 +73,4 @@ release-20-eco,5c75c41,default,8,drt (73 min; 0 violations) and threshold voltag
 release-20-eco-cells,5c75c41,default,8,ECO stage (12 slew and 6 hold buffers; 0 router violations; func and shift checks met),,,,,,13.6,0.0,13.3,,0,release_1_1.rst
 release-1-0-rebuild,5c75c41,default,8,signoff of a clean clone of 11e20b1 (SIGNOFF PASS; 5160 + 998 + 3309 hold buffers),51478,49922,65274,10574,61.3,4.7,0.0,2.9,0,0,release_1_1.rst
 release-20,5c75c41,default,8,signoff --record of commit 3258b29 (SIGNOFF PASS; 28 checks; 6307 hold buffers),51478,49922,61973,10325,60.6,13.6,0.0,13.3,0,0,release_1_1.rst
+release-21,5c75c41,default,8,signoff --release of commit 7d91a9c (SIGNOFF PASS; 29 checks; 6307 hold buffers; release 1.1),51478,49922,61973,10325,60.6,13.6,0.0,13.3,0,0,release_1_1.rst
