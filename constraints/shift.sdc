@@ -24,8 +24,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM has only a typical view, so it gets twice the derate of the cells
+# The delay derate scales its access time; the check derate raises the setup and hold times at its inputs by 10%
+# (50 ps to 55 ps). The early check derate is 1.10, not 0.90, since a larger hold time is the pessimistic side.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Core clock ports
 source /opt/signoff/sdc.tcl

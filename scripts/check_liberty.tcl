@@ -115,6 +115,8 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells */*]
 set_timing_derate -cell_delay -late 1.0 [get_lib_cells */*]
+set_timing_derate -cell_check -early 1.0 [get_lib_cells */*]
+set_timing_derate -cell_check -late 1.0 [get_lib_cells */*]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set_input_delay 0 -clock clk [get_ports $input_port]

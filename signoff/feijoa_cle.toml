@@ -33,8 +33,9 @@ reason = "bit 14 is bank bit 3 of the entry index, which only a ninth bank sets;
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[*]"]
-reason = "registers are word aligned, so the two low address bits are ignored, and CTRL uses only write data bits 1:0"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+    "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the two low address bits are ignored, and CTRL uses only write data bits 1:0, so bits 31:2 are listed and bits 1:0 are not"
 
 # Clock-domain crossings
 [[crossing]]
