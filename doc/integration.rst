@@ -241,7 +241,8 @@ after the pin rises. The path from each reset pin to its synchronizer is
 bounded at 1 ns and has no budget, and ``rst_n`` sits beside ``clk`` on the
 west edge while ``apb_rst_n`` sits beside ``apb_clk`` on the south edge.
 
-Each domain can be reset alone while the other runs.
+Each domain can be reset alone while the other runs. After power-up, reset
+both domains, each with its clock running, before you use the block.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,7 @@ Each domain can be reset alone while the other runs.
      - the APB registers, and APB reads complete without waiting
      - the table, the counters and the holding registers
    * - after release
-     - the table is initialized, and lookup and command ready rise 256 to 270 cycles later
+     - the table is initialized, and lookup and command ready rise 256 to 270 cycles later, or 512 to 540 when a clear request was in flight as the reset began, since that clear follows the initialization before ready rises
      - a transfer that started during reset completes, and ``STATUS`` read in the first two ``apb_clk`` cycles shows ``init_busy`` = 1
 
 With ``test_mode`` at 1 a multiplexer after each synchronizer passes the
@@ -321,11 +322,11 @@ snapshot protocol are given in *Feijoa-CLE interface*, section Registers.
    * - 0x004
      - ``CTRL``
      - WO
-     - bit 0 requests a table clear, bit 1 a counter snapshot
+     - bit 0 requests a table clear, bit 1 a counter snapshot; other bits are ignored
    * - 0x008
      - ``STATUS``
      - RO
-     - ``init_busy``, ``cmd_busy``, ``snapshot_busy``
+     - ``init_busy``, ``cmd_busy``, ``snapshot_busy`` in bits 2:0; bits 31:3 read 0
    * - 0x010 to 0x030
      - ``RX_LOOKUPS``, ``TX_LOOKUPS``, ``RX_HITS``, ``TX_HITS``, ``RX_LOSSES``, ``TX_LOSSES``, ``INSERTS``, ``DELETES``, ``FAILS``
      - RO

@@ -25,7 +25,7 @@ Clocks, resets and parameters
    * - ``clk``
      - core clock, 1.0 GHz; every port except APB is sampled on its rising edge
    * - ``apb_clk``
-     - APB clock, 200 MHz, asynchronous to ``clk``
+     - APB clock, 200 MHz, asynchronous to ``clk``; may stop between APB transfers; ``STATUS`` is up to date again 10 cycles after it restarts
    * - ``rst_n``
      - core reset, active low, may be asserted and released at any time
    * - ``apb_rst_n``
@@ -106,7 +106,7 @@ block.
      - entry index of the outcome, 0 where the outcome has none
    * - ``ctx_req_valid``
      - out
-     - context read request valid
+     - context read request valid; once 1, stays 1 with its index until the read is accepted, unless the core enters reset
    * - ``ctx_req_ready``
      - in
      - context read request ready
@@ -395,9 +395,9 @@ Command outcomes
      - ``not_found``: delete of a key that is not in the table
      - 0
 
-``cmd_ready`` is 1 only while no command is in progress and the table is
-neither being initialized nor cleared, and never in the cycle of
-``cmd_done_valid``. When ``ctx_req_ready`` is 1 and every context response
+``cmd_ready`` is 1 exactly while no command is in progress (the cycle of
+``cmd_done_valid`` included) and the table is neither being initialized nor
+cleared. When ``ctx_req_ready`` is 1 and every context response
 arrives within 8 cycles of the edge that accepted its request,
 ``cmd_done_valid`` is sampled at most 39 cycles after the command is
 accepted, and the next command can be accepted at the edge after that, so the
@@ -443,19 +443,25 @@ has no valid slot, so every lookup misses.
 
 A clear is carried out in this order:
 
-1. Lookup and command ready fall.
+1. Lookup and command ready fall, within 4 ``clk`` cycles of the write's
+   access phase.
 2. The command in progress, if any, completes and gives its
    ``cmd_done_valid``.
 3. Every lookup that was accepted before ready fell reads its bucket, and
    sees the table as it was before the clear. Its result leaves at its usual
    time, possibly during the clear.
 4. The 256 writes take place.
-5. Lookup and command ready rise again.
+5. Lookup and command ready rise again, between 256 and 270 cycles after
+   the last of steps 1 to 3.
 
 A clear requested while ``init_busy`` reads 1 (during initialization, another
 clear or a core reset) is ignored, so software that wants one reads
 ``STATUS`` and writes the clear again. A core reset in the middle of a clear
-request can cause one extra clear, which changes nothing. ``ENTRIES`` is
+request can cause one extra clear, which changes nothing: when ``rst_n``
+falls up to 8 ``clk`` cycles after the access phase of the clear's write, the
+request is still waiting for the core's acknowledge, and the core carries it
+out right after the initialization that follows the reset (see `Core
+reset`_). ``ENTRIES`` is
 cleared when the writes start.
 
 Registers
@@ -482,11 +488,11 @@ to read-only registers are ignored.
    * - 0x004
      - ``CTRL``
      - WO
-     - write 1 to bit 0 to request a table clear, 1 to bit 1 to request a counter snapshot; reads 0
+     - write 1 to bit 0 to request a table clear, 1 to bit 1 to request a counter snapshot; other bits are ignored; reads 0
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``init_busy``, bit 1 ``cmd_busy``, bit 2 ``snapshot_busy``
+     - bit 0 ``init_busy``, bit 1 ``cmd_busy``, bit 2 ``snapshot_busy``; bits 31:3 read 0
    * - 0x010
      - ``RX_LOOKUPS``
      - RO
@@ -530,7 +536,8 @@ to read-only registers are ignored.
 
 The counters are 32 bits and wrap. They count in the core domain and are
 cleared by a core reset. ``ENTRIES`` is also cleared by a table clear. A
-lookup is counted when accepted, and a hit when its result leaves.
+lookup is counted when accepted, a hit when its result leaves, a loss for
+each cycle lost, and a command outcome with its ``cmd_done_valid``.
 
 Status bits
 ~~~~~~~~~~~
@@ -538,8 +545,10 @@ Status bits
 ``init_busy`` is 1 from a clear request (the bit rises in the cycle after the
 write's access phase, so the next transfer reads it as 1) until the clear has
 ended, and while the core initializes after a reset. It is seen through
-synchronizers, so it falls a few ``apb_clk`` cycles after the core has
-finished, and ``snapshot_busy`` likewise. ``cmd_busy`` is 1 while a
+synchronizers: ``init_busy`` falls at most 5 ``apb_clk`` cycles after
+lookup and command ready rise, and ``snapshot_busy`` at most 16 ``apb_clk``
+cycles after the write's access phase, or after the core leaves reset when
+the snapshot waited for it. ``cmd_busy`` is 1 while a
 command is in progress, seen through a synchronizer and so up to three
 ``apb_clk`` cycles late. ``snapshot_busy`` is 1 from a snapshot request (like ``init_busy``, from
 the cycle after the write's access phase) until the holding registers have
@@ -562,8 +571,9 @@ reset can return any mix of old and zero bits.
 Resets
 ------
 
-Each domain can be reset alone while the other runs. Its clock must run
-while its reset is low, and the reset must stay low for at least two cycles
+Each domain can be reset alone while the other runs. After power-up, reset
+both domains, each with its clock running, before you use the block. A
+domain's clock must run while its reset is low, and the reset must stay low for at least two cycles
 of that clock. Each reset pin passes
 through a two-flop synchronizer clocked on its own domain's clock, for both
 assertion and release, so the logic enters reset at the second rising edge
@@ -580,7 +590,9 @@ While the core is in reset, ``rx_req_ready``, ``tx_req_ready``,
 and no result or completion is ever given for them. Context responses that
 arrive in reset are dropped. After reset ends, the table is initialized as
 above, and lookup and command ready rise between 256 and 270 cycles after the
-core leaves reset. The counters and the holding registers read 0.
+core leaves reset, or between 512 and 540 cycles when a clear request was in
+flight as the reset began, since that clear follows the initialization before
+ready rises. The counters and the holding registers read 0.
 
 APB keeps running. Reads complete without waiting and ``init_busy`` reads 1.
 A snapshot requested during the core reset is carried out after it, and a

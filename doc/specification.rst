@@ -85,7 +85,7 @@ A lookup crosses the block from west to east through these registers.
      - return transport, merged per lane
      - under the macro rows
    * - 9
-     - lane bucket register, key store select
+     - lane bucket register, key store read register
      - back end, east
    * - 10
      - three 320:1 key bit selects, slot signature compares
@@ -116,13 +116,13 @@ edge 13 + n, and the lookups behind it follow the queue rule of
 Rather than carry 320 bits around the macro rows, each lane writes its
 normalized key once, at edge 3, into a key store at the back end. The key
 reaches it through its own transport register at edge 2, because the west
-band and the store are too far apart for one cycle. The entry number
-returns with the lookup as a one-hot select registered at edge 9, and the
-three key bits are registered at edge 10. A write happens only while stage
-3 is empty or granted, so the entries still to be read are the lookup in
-stage 3 and at most six granted lookups between edges 4 and 9. The store
-therefore has seven 320-bit entries, each behind its own clock gate, and the
-two stores hold 4,480 flops.
+band and the store are too far apart for one cycle. The 3-bit entry number
+travels with the lookup, a 320-bit read register loads the selected entry at
+edge 9, and the three key bits are registered at edge 10. A write happens
+only while stage 3 is empty or granted, so the entries still to be read are
+the lookup in stage 3 and at most five granted lookups between edges 4 and
+8. The store therefore has six 320-bit entries, each behind its own clock
+gate, and the two stores, each with its read register, hold 4,480 flops.
 
 Arbitration and lookup rate
 ---------------------------
@@ -183,8 +183,9 @@ it is accepted.
 ``cmd_done_valid`` is sampled at most 29 + L = 37 cycles after acceptance,
 2 cycles inside the interface's 39, and the next command is accepted at the
 edge after it, so one command per 40 cycles is met with 2 cycles to spare.
-A delete takes at most 32 cycles, and an insert that ends with ``exists``
-or ``full`` 26.
+A delete takes at most 32 cycles, an insert that ends with ``exists``, or
+with ``full`` because all four slots are valid, 26, and one whose tree
+search fails 37, like an inserted one.
 
 After each core reset, and on a clear request, an init engine writes zero
 to all 256 words of every macro in parallel, in 256 cycles. A clear first
