@@ -17,6 +17,7 @@ help:
 	@echo "make handoff     the hand-off views and reports of one run, in build/handoff"
 	@echo "make picture     the routed block drawn with its units in colour"
 	@echo "make worst-paths the worst setup path at SS and hold path at FF"
+	@echo "make sram-checks the worst setup and hold slack at the SRAM inputs, each mode and corner"
 	@echo "make excerpts    short excerpts of one run under runs/RUN (RUN=NAME)"
 
 include model/model.mk
@@ -47,7 +48,7 @@ test: model cases mutants flow-place early check-floorplan
 # The whole sign-off run, with the own checks after it
 signoff: flow-final
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	for check in clock-report check-targets scan-shift four-state handoff check-abstract check-liberty check-handoff-sdc picture worst-paths; do \
+	for check in clock-report check-targets sram-checks scan-shift four-state handoff check-abstract check-liberty check-handoff-sdc picture worst-paths; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

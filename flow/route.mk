@@ -31,7 +31,7 @@ eco_inputs := $(FLOW_BUILD)/drt.odb flow/settings.tcl constraints/func.sdc flow/
 final_inputs := $(FINAL_INPUT) flow/settings.tcl constraints/func.sdc flow/finish.tcl
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/settings.tcl constraints/func.sdc flow/views.tcl
 
-.PHONY: stitch cts grt shift-reports drt eco final views flow-final clock-report check-targets
+.PHONY: stitch cts grt shift-reports drt eco final views flow-final clock-report check-targets sram-checks
 
 stitch: $(FLOW_BUILD)/stitch.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -106,3 +106,19 @@ clock-report: | $(FLOW_LOGS)
 check-targets: | $(FLOW_LOGS)
 	CHECKPOINT=$(TARGETS_CHECKPOINT) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(FLOW_LOGS)/check_targets.log; \
 		exit $${PIPESTATUS[0]}
+
+# Worst setup and hold slack at the SRAM inputs, each mode and corner in a session of its own
+SRAM_CHECKPOINT ?= $(FLOW_BUILD)/final.odb
+SRAM_SPEF ?= $(FLOW_BUILD)/final.spef
+sram-checks: | $(FLOW_LOGS)
+	@status=0; \
+	for mode in func shift; do for corner in ss tt ff; do \
+		{ MODE=$$mode CORNER=$$corner CHECKPOINT=$(SRAM_CHECKPOINT) SPEF=$(SRAM_SPEF) $(OPENROAD) scripts/sram_checks.tcl \
+			> $(FLOW_LOGS)/sram_checks_$${mode}_$$corner.log 2>&1; echo $$? > $(FLOW_LOGS)/sram_checks_$${mode}_$$corner.status; } & \
+	done; done; wait; \
+	for mode in func shift; do for corner in ss tt ff; do \
+		log=$(FLOW_LOGS)/sram_checks_$${mode}_$$corner.log; \
+		grep "^$$mode [A-Z]* \(setup\|hold\):" $$log || tail -n 20 $$log; \
+		[ "$$(cat $(FLOW_LOGS)/sram_checks_$${mode}_$$corner.status)" = 0 ] || { echo "sram-checks: $$mode at $$corner FAILED"; status=1; }; \
+	done; done; \
+	exit $$status
