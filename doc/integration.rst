@@ -532,7 +532,8 @@ the one that ``signoff`` judged, and fails on any missing input.
 The views have these limits:
 
 * Every figure on a path through an SRAM rests on the SRAM's typical-only
-  timing view, which the constraints derate by 10%, and is an estimate. So
+  timing view, whose delays and setup and hold times the constraints
+  raise by 10% in both modes, and is an estimate. So
   are the power and IR figures.
 * ASAP7 has one set of extraction rules, so the three SPEF files hold one
   extraction, equal to the flow's own.

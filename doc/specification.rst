@@ -228,7 +228,8 @@ the macros see the clock with the registers and at most 35 ps before or
 after them.
 
 The fakeram needs 50 ps of hold, 55 ps with the derate of its typical-only
-view, so with the 8 ps uncertainty the data from a bank register must reach
+view (the constraints raise its delays and its setup and hold times by 10%
+in both modes), so with the 8 ps uncertainty the data from a bank register must reach
 the macro 63 ps after its clock. The clock-to-output delay, the wire and
 the early clock of the macro count toward this, and hold buffers in the
 channel cover the rest. The macro clocks may arrive ahead of the bank
