@@ -286,7 +286,42 @@ part_done global_route
 set_thread_count $route_threads
 set drc_report $report_dir/eco_cells_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
-detailed_route {*}$route_args
+
+# Where the router stops on a pin without an access point (DRT-1231) of a net that kept its wires, a new cell
+# beside it has taken the access that the old wires used. Destroy those nets' wires too and route again, at most
+# three times; any other error, or a DRT-1231 whose pins cannot be read, stops the stage.
+set attempts 0
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    incr attempts
+    set matches [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || $attempts > 3 || [llength $matches] == 0} {
+        error "detailed routing failed after $attempts attempts: $message"
+    }
+    set destroyed {}
+    foreach {- pin_name} $matches {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "no instance for the pin $pin_name of DRT-1231"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no net at the pin $pin_name of DRT-1231"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend destroyed [$net getName]
+    }
+    set destroyed [lsort -unique $destroyed]
+    puts "detailed routing attempt $attempts stopped on [expr {[llength $matches] / 2}] pins without access points;\
+        routing again with the wires of [llength $destroyed] more nets destroyed: [join $destroyed { }]"
+}
 
 # Repair antennas and route again, up to three times, where the technology has rules
 set antenna_layers 0
