@@ -287,81 +287,40 @@ set_thread_count $route_threads
 set drc_report $report_dir/eco_cells_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 
-# Find a net by the name that the router prints, escaped or not
-proc router_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$::block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-        error "no net $name in the block"
-    }
-    return $net
-}
-
-# Destroy the wires of the nets named, so that the router routes them again with its guides
-proc destroy_wires {names} {
-    foreach name $names {
-        set net [router_net $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
-# Route in detail
 # Where the router stops on a pin without an access point (DRT-1231) of a net that kept its wires, a new cell
 # beside it has taken the access that the old wires used. Destroy those nets' wires too and route again, at most
 # three times; any other error, or a DRT-1231 whose pins cannot be read, stops the stage.
-proc route_detail {} {
-    set attempts 0
-    while {[catch {tee -variable route_log [list detailed_route {*}$::route_args]} message]} {
-        incr attempts
-        set matches [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {$message ne "DRT-1231" || $attempts > 3 || [llength $matches] == 0} {
-            error "detailed routing failed after $attempts attempts: $message"
-        }
-        set destroyed {}
-        foreach {- pin_name} $matches {
-            set split [string last / $pin_name]
-            set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-            set inst [$::block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$::block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                error "no instance for the pin $pin_name of DRT-1231"
-            }
-            set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "no net at the pin $pin_name of DRT-1231"
-            }
-            lappend destroyed [[$iterm getNet] getName]
-        }
-        set destroyed [lsort -unique $destroyed]
-        destroy_wires $destroyed
-        puts "detailed routing attempt $attempts stopped on [expr {[llength $matches] / 2}] pins without access points;\
-            routing again with the wires of [llength $destroyed] more nets destroyed: [join $destroyed { }]"
+set attempts 0
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    incr attempts
+    set matches [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || $attempts > 3 || [llength $matches] == 0} {
+        error "detailed routing failed after $attempts attempts: $message"
     }
-}
-route_detail
-
-# Where violations remain, they lie between new wires and old ones that the router kept. Destroy the wires of
-# every net at a violation and route again, at most twice.
-set cleanups 0
-while {[drt::detailed_route_num_drvs] > 0 && $cleanups < 2} {
-    incr cleanups
-    set handle [open $drc_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-    close $handle
-    set names [lmap name $names {string range $name 4 end}]
-    if {[llength $names] == 0} {
-        error "[drt::detailed_route_num_drvs] violations, but no net in $drc_report"
+    set destroyed {}
+    foreach {- pin_name} $matches {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "no instance for the pin $pin_name of DRT-1231"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no net at the pin $pin_name of DRT-1231"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend destroyed [$net getName]
     }
-    puts "cleanup $cleanups: [drt::detailed_route_num_drvs] violations; routing again with the wires of [llength $names]\
-        nets at them destroyed: [join $names { }]"
-    destroy_wires $names
-    route_detail
+    set destroyed [lsort -unique $destroyed]
+    puts "detailed routing attempt $attempts stopped on [expr {[llength $matches] / 2}] pins without access points;\
+        routing again with the wires of [llength $destroyed] more nets destroyed: [join $destroyed { }]"
 }
 
 # Repair antennas and route again, up to three times, where the technology has rules
