@@ -7,11 +7,12 @@ CLOCK_SPEF ?= $(FLOW_BUILD)/final.spef
 TARGETS_CHECKPOINT ?= $(FLOW_BUILD)/final.odb
 
 # Scan chain order and the ECO stage that adds cells
-# CHAIN_ORDER=leaf reorders the scan chains by clock leaf in the tree stage, and ECO_CELLS_IN_FLOW=1 puts the ECO
-# stage that adds cells between the threshold voltage ECO and the finishing stage. CHAIN_ORDER=stitch and
-# ECO_CELLS_IN_FLOW=0 give the flow of release 1.0.
+# CHAIN_ORDER=leaf reorders the scan chains by clock leaf in the tree stage. ECO_CELLS_IN_FLOW=1 puts the ECO stage
+# that adds cells between the threshold voltage ECO and the finishing stage, as in release 1.1; the flow now
+# finishes the threshold voltage ECO's database, and make eco-cells runs the stage on its own. CHAIN_ORDER=stitch
+# and ECO_CELLS_IN_FLOW=0 give the flow of release 1.0.
 CHAIN_ORDER ?= leaf
-ECO_CELLS_IN_FLOW ?= 1
+ECO_CELLS_IN_FLOW ?= 0
 export CHAIN_ORDER
 ifeq ($(ECO_CELLS_IN_FLOW),1)
 FINAL_INPUT := $(FLOW_BUILD)/eco_cells.odb
