@@ -71,7 +71,7 @@ the plan was fixed for each. The bench tests named below are described in
      - high
      - One tree from the ``clk`` pin over leaf cells only: every clock gate split by location into ICGx4 clones of at most 16 registers, a BUFx6f for each group of ungated registers, and each SRAM pair on a BUFx12f at its pins, fed since release 1.1 from the net one level above the leaf nets. The first fix, 85 ICGx1 gates in front of whole registers balanced by the tree builder, gave 525.7 ps and 145.9 ps at SS (run grt-08).
      - skew and insertion script (``make clock-report``) at every corner, SRAM pins included, on the final database and its SPEF
-     - met on the signed-off block of release 1.1 (run release-21): insertion 304.7 / 240.4 / 205.5 ps and skew 63.7 / 57.1 / 54.0 ps at SS / TT / FF, SRAM pins from 3.4 to 24.4 ps ahead of the register mean at SS (release 1.0, run final-14: 312.0 / 246.3 / 211.2 ps and 70.4 / 63.0 / 60.1 ps); the sign-off clocks check passes
+     - met on the signed-off block of release 1.2 (run release-22): insertion 304.7 / 241.0 / 206.3 ps and skew 64.5 / 58.9 / 56.2 ps at SS / TT / FF, SRAM pins from 4.1 to 24.2 ps ahead of the register mean at SS (release 1.1, run release-21: 304.7 / 240.4 / 205.5 ps and 63.7 / 57.1 / 54.0 ps; release 1.0, run final-14: 312.0 / 246.3 / 211.2 ps and 70.4 / 63.0 / 60.1 ps); the sign-off clocks check passes
    * - R10
      - A row of four banks needs 165.8 um plus the west band. At 7 banks the outline is about 5 um too narrow for it, and 9 banks would need a row of five.
      - medium

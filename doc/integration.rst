@@ -6,8 +6,8 @@ outline. The die is 211.68 x 177.12 um (37,492.8 um2) around a core of
 207.36 x 172.80 um, fixed at RTL freeze, and the core sits 2.16 um inside
 the die on every side. The ports and registers are specified in
 *Feijoa-CLE interface*, and the design in *Feijoa-CLE specification*.
-The views are those of release 1.1, built by run release-21 from commit
-7d91a9c, with the same die and pins as release 1.0. Figures measured on
+The views are those of release 1.2, built by run release-22 from commit
+8e3d41c, with the same die and pins as releases 1.0 and 1.1. Figures measured on
 earlier runs are named with their run; the pin spans of run final-14 hold
 for every release, since the pins are placed from a fixed pin file.
 
@@ -144,7 +144,7 @@ Clocks
 table gives the arrival of the rising edge at the register clock pins,
 counted from the clock pin and extracted on the routed block. To the spine
 the ``clk`` pin is one sink whose registers lie, on average, the mean of
-the table behind it (276.1 ps at SS).
+the table behind it (276.5 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -158,39 +158,39 @@ the table behind it (276.1 ps at SS).
      - Mean from the spine's edge (ps)
    * - ``clk``
      - SS
-     - 241.0, 276.1, 304.7
-     - 251.7 to 272.7
-     - 63.7
-     - 290.8
+     - 240.2, 276.5, 304.7
+     - 252.2 to 272.3
+     - 64.5
+     - 291.1
    * - ``clk``
      - TT
-     - 183.2, 213.5, 240.4
-     - 191.3 to 213.6
-     - 57.1
-     - 223.6
+     - 182.1, 213.6, 241.0
+     - 191.8 to 212.7
+     - 58.9
+     - 223.8
    * - ``clk``
      - FF
-     - 151.6, 179.0, 205.5
-     - 158.3 to 182.1
-     - 54.0
-     - 186.7
+     - 150.1, 179.1, 206.3
+     - 158.7 to 180.3
+     - 56.2
+     - 186.8
    * - ``apb_clk``
      - SS
-     - 67.2, 67.7, 68.5
+     - 67.3, 67.8, 68.5
      - 
      - 1.3
-     - 79.7
+     - 79.8
    * - ``apb_clk``
      - TT
-     - 49.0, 49.5, 50.1
+     - 49.1, 49.5, 50.1
      - 
-     - 1.1
+     - 1.0
      - 57.8
    * - ``apb_clk``
      - FF
-     - 38.8, 39.3, 39.9
+     - 38.9, 39.3, 39.9
      - 
-     - 1.1
+     - 1.0
      - 45.5
 
 The skew is taken over every register and SRAM clock pin of the clock
@@ -198,7 +198,11 @@ The skew is taken over every register and SRAM clock pin of the clock
 The last column adds the delay of the BUFx2 driver that the SDC puts in
 front of the clock pin (14.7 ps at SS for ``clk``), which stands for the
 spine. Each arrival is the midpoint of the early and late arrival, which
-removes the 5% derate.
+removes the 5% derate. The figures are those of run release-22: the
+earliest and latest arrivals, SRAM pins and skew from ``make
+clock-report``, the last column from ``signoff``'s ``clocks`` check, and
+the mean as that column less the driver's delay (14.6, 10.2 and 7.7 ps
+for ``clk`` and 12.0, 8.3 and 6.2 ps for ``apb_clk`` at SS, TT and FF).
 
 The port budgets count from this block's mean register arrival, not from
 the ``clk`` pin. The SDC takes each budget relative to the register whose
@@ -210,12 +214,12 @@ same edge at that same time. Balance the registers of the parser, the
 context fetch, the command source and the context store to this block's
 mean arrival at each corner, which is the last column when it is counted
 from the edge at the input of the spine's driver. The 1,762 port registers on ``clk`` lie within
-29.4 ps of the mean at SS (25.5 ps at TT, 23.5 ps at FF), and the APB port
+30.2 ps of the mean at SS (26.4 ps at TT, 24.6 ps at FF), and the APB port
 registers within 0.8 ps.
 
 The Liberty models of the hand-off also carry the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (227.7 and
-316.4 ps at SS for a rising edge in run release-17), as the timing-model writer computes
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (226.1 and
+308.8 ps at SS for a rising edge), as the timing-model writer computes
 them. Balance the spine to the table above, which is what the port
 budgets were signed off against.
 
@@ -460,7 +464,7 @@ their pitch and positions, and keep your M8 in the gaps between the block's
 own M8 straps, which the abstract obstructs.
 
 The static drop inside the block was measured at the workload's power of
-90.85 mW at TT (0.7 V, about 130 mA), with 1.5 mW added to the Liberty
+90.88 mW at TT (0.7 V, about 130 mA), with 1.5 mW added to the Liberty
 power of each SRAM (69.1 mW for all sixteen) and the supply held ideal on
 all ten pin shapes of each rail. It is an estimate, because the SRAM's
 power rests on its typical-only model and the activity comes from a
@@ -475,9 +479,9 @@ simulation without cell delays.
      - Limit
      - Left for your grid
    * - ``VDD``
-     - 9.24 mV, 1.32%
+     - 9.29 mV, 1.33%
      - 3%
-     - 1.68%
+     - 1.67%
    * - ``VSS``
      - 8.19 mV, 1.17%
      - 3%

@@ -74,3 +74,5 @@ release-20-eco-cells,5c75c41,default,8,ECO stage (12 slew and 6 hold buffers; 0 
 release-1-0-rebuild,5c75c41,default,8,signoff of a clean clone of 11e20b1 (SIGNOFF PASS; 5160 + 998 + 3309 hold buffers),51478,49922,65274,10574,61.3,4.7,0.0,2.9,0,0,release_1_1.rst
 release-20,5c75c41,default,8,signoff --record of commit 3258b29 (SIGNOFF PASS; 28 checks; 6307 hold buffers),51478,49922,61973,10325,60.6,13.6,0.0,13.3,0,0,release_1_1.rst
 release-21,5c75c41,default,8,signoff --release of commit 7d91a9c (SIGNOFF PASS; 29 checks; 6307 hold buffers; release 1.1),51478,49922,61973,10325,60.6,13.6,0.0,13.3,0,0,release_1_1.rst
+release-21-again,5c75c41,default,8,flow-final of commit 67adc99 (release 1.1's flow) on this machine; 3925 + 452 + 2113 hold buffers; ECO stage stopped on DRT-1231; threshold voltage ECO database with the release 1.2 constraints: SRAM hold -0.69 ps at FF (wns and hold columns: its own constraints),51478,49922,,,,9.4,0.0,4.3,0,,release_1_2.rst
+release-22,5c75c41,default,8,signoff --release of commit 8e3d41c (SIGNOFF PASS; 29 checks; 4199 + 2598 hold buffers; no ECO stage; release 1.2),51478,49922,62453,10361,60.3,11.8,0.0,10.7,0,0,release_1_2.rst
