@@ -259,13 +259,13 @@ both domains, each with its clock running, before you use the block.
      - ``rx_req_ready``, ``tx_req_ready``, ``cmd_ready``, ``ctx_req_valid``, ``rx_res_valid``, ``tx_res_valid``, ``cmd_done_valid``
      - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
    * - lost
-     - accepted lookups, the command in progress, context responses that arrive in reset, a clear requested during it, the table, the counters and the holding registers
+     - accepted lookups, the command in progress, context responses that arrive in reset, a clear requested once ``init_busy`` reads 1, the table, the counters and the holding registers
      - the APB registers, which return to their defaults, and a clear or snapshot requested in the last few ``apb_clk`` cycles before the reset
    * - kept
      - the APB registers, and APB reads complete without waiting
      - the table, the counters and the holding registers
    * - after release
-     - the table is initialized, and lookup and command ready rise 256 to 270 cycles later, or 512 to 540 when a clear request was in flight as the reset began, since that clear follows the initialization before ready rises
+     - the table is initialized, and lookup and command ready rise 256 to 270 cycles later, or 512 to 540 when a clear written within 5 ``apb_clk`` cycles of the fall of ``rst_n`` follows the initialization
      - a transfer that started during reset completes, and ``STATUS`` read in the first two ``apb_clk`` cycles shows ``init_busy`` = 1
 
 With ``test_mode`` at 1 a multiplexer after each synchronizer passes the

@@ -395,10 +395,11 @@ Command outcomes
      - ``not_found``: delete of a key that is not in the table
      - 0
 
-``cmd_ready`` is 1 exactly while no command is in progress (the cycle of
-``cmd_done_valid`` included) and the table is neither being initialized nor
-cleared. When ``ctx_req_ready`` is 1 and every context response
-arrives within 8 cycles of the edge that accepted its request,
+``cmd_ready`` is 1 exactly while no command is in progress and the table is
+neither being initialized nor cleared. A command is in progress from the edge
+that accepts it through the cycle in which its ``cmd_done_valid`` is 1.
+When ``ctx_req_ready`` is 1 and every context response arrives within 8
+cycles of the edge that accepted its request,
 ``cmd_done_valid`` is sampled at most 39 cycles after the command is
 accepted, and the next command can be accepted at the edge after that, so the
 unit sustains one command every 40 cycles. A slower context store stretches
@@ -456,13 +457,11 @@ A clear is carried out in this order:
 
 A clear requested while ``init_busy`` reads 1 (during initialization, another
 clear or a core reset) is ignored, so software that wants one reads
-``STATUS`` and writes the clear again. A core reset in the middle of a clear
-request can cause one extra clear, which changes nothing: when ``rst_n``
-falls up to 8 ``clk`` cycles after the access phase of the clear's write, the
-request is still waiting for the core's acknowledge, and the core carries it
-out right after the initialization that follows the reset (see `Core
-reset`_). ``ENTRIES`` is
-cleared when the writes start.
+``STATUS`` and writes the clear again. A clear whose write's access phase
+ends within 5 ``apb_clk`` cycles before or after the fall of ``rst_n`` can be
+carried out once more, right after the initialization that follows the
+reset, which changes nothing (see `Core reset`_). ``ENTRIES`` is cleared when
+the writes start.
 
 Registers
 ---------
@@ -590,13 +589,14 @@ While the core is in reset, ``rx_req_ready``, ``tx_req_ready``,
 and no result or completion is ever given for them. Context responses that
 arrive in reset are dropped. After reset ends, the table is initialized as
 above, and lookup and command ready rise between 256 and 270 cycles after the
-core leaves reset, or between 512 and 540 cycles when a clear request was in
-flight as the reset began, since that clear follows the initialization before
-ready rises. The counters and the holding registers read 0.
+core leaves reset, or between 512 and 540 cycles when a clear written within
+5 ``apb_clk`` cycles of the fall of ``rst_n`` follows the initialization. The
+counters and the holding registers read 0.
 
-APB keeps running. Reads complete without waiting and ``init_busy`` reads 1.
-A snapshot requested during the core reset is carried out after it, and a
-clear requested then is ignored, since ``init_busy`` is 1.
+APB keeps running. Reads complete without waiting, and ``init_busy`` reads 1
+from 5 ``apb_clk`` cycles after ``rst_n`` falls. A snapshot requested during
+the core reset is carried out after it, and a clear requested once
+``init_busy`` reads 1 is ignored.
 
 APB reset
 ~~~~~~~~~
